@@ -1,0 +1,24 @@
+// Survivor SRAM
+module sram_256x128 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 memory (
+    .rd_out (read_data),
+    .addr_in(address),
+    .we_in  (write),
+    .wd_in  (write_data),
+    .clk    (clk),
+    .ce_in  (enable)
+  );
+
+  // Write data must not change at an edge that samples a write strobe,
+  // because the write-data pins are timed with a one-cycle hold relaxation.
+  write_data_stable: assert property (@(posedge clk) (enable && write) |=> $stable(write_data));
+
+endmodule

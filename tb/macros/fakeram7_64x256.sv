@@ -1,0 +1,30 @@
+// Reference store SRAM model
+module fakeram7_64x256 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output logic [255:0] rd_out;
+  input  logic [5:0] addr_in;
+  input  logic we_in;
+  input  logic [255:0] wd_in;
+  input  logic clk;
+  input  logic ce_in;
+
+  logic [255:0] mem [64];
+
+  // Replace the word on a write and return the old word in that cycle
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

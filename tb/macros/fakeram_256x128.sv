@@ -1,0 +1,30 @@
+// Survivor SRAM model
+module fakeram_256x128 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output logic [127:0] rd_out;
+  input  logic [7:0] addr_in;
+  input  logic we_in;
+  input  logic [127:0] wd_in;
+  input  logic clk;
+  input  logic ce_in;
+
+  logic [127:0] mem [256];
+
+  // Replace the word on a write and return the old word in that cycle
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
