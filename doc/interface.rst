@@ -39,7 +39,8 @@ port               dir   width    clock      function
 ``scan_out``       out   8        clk        scan chain outputs (chain 7 on ``ring_clk``)
 ================== ===== ======== ========== ==================================================
 
-All outputs come straight from flip-flops. In mission mode ``test_mode`` and
+All outputs come from flip-flops, and ``est_ready`` is also gated by the
+synchronized core reset. In mission mode ``test_mode`` and
 ``scan_en`` must be 0. ``scan_out`` is driven low by the RTL and is connected
 to the chains when the scan flip-flops are stitched in the layout.
 
@@ -71,7 +72,10 @@ first word (``smp_sop``) that finds the buffer full          dropped with the re
 =========================================================== ====================================================================
 
 A closed (truncated) packet is decoded up to its last stored word and ends
-with ``dec_last`` as usual. An empty packet takes the next estimate in order,
+with ``dec_last`` as usual. Up to 15 empty packets can wait for space in a full
+buffer. A sixteenth is counted but lost from the packet order, so later
+packets pair with the wrong estimates until the next core reset. This needs
+``dec_ready`` held low far beyond the hold-off of the specification. An empty packet takes the next estimate in order,
 which is then discarded. It gives no decision beat.
 
 After a core reset, words are dropped until the next ``smp_sop``.
@@ -143,7 +147,7 @@ response                                                         the same word
 request with ``hop`` not 0                                       the same word with ``hop`` decremented by one
 request with ``hop`` 0, node idle, core out of reset             empty slot (``ring_out_valid`` low); the access starts
 request with ``hop`` 0, an earlier access still pending          busy response (op 6) with the request's address, ``hop`` 0 and data 0
-request with ``hop`` 0, core in reset                            error response (op 7) with the request's address, ``hop`` 0 and data 0
+request with ``hop`` 0, core in reset, pending or not            error response (op 7) with the request's address, ``hop`` 0 and data 0
 ================================================================ ==================================================================================
 
 When an access has finished, its response goes out in the next slot whose input
@@ -192,9 +196,13 @@ in reset from the first edge at which the synchronized reset is low. In test
 mode the synchronizers are bypassed so that the tester drives reset directly.
 Every output changes only at a rising edge of its own clock.
 
-A core reset alone does the following, from the first edge at which it acts:
+The synchronized core reset falls at the third rising edge of ``clk`` after
+``rst_n`` falls (the fourth if ``rst_n`` falls close to an edge), and the core
+is in reset at every later edge until it rises again. A core reset alone does
+the following:
 
-- ``est_ready`` and ``dec_valid`` are low, and stay low for as long as the core is in reset;
+- ``est_ready`` is low from the edge at which the synchronized reset falls, so no estimate beat moves at an edge where the core is in reset;
+- ``dec_valid`` is low from the first edge at which the core is in reset, and stays low while it is;
 - the packet buffer is emptied, both tables and any partial estimate are dropped, and the decision stream ends without ``dec_last``;
 - every register returns to its reset value;
 - words are dropped until the next ``smp_sop`` after the reset ends;

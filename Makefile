@@ -1,0 +1,46 @@
+# mlsd build
+#
+# make            synthesis through placement
+# make ci         the checks of continuous integration
+# make test       model self-test and testbench through the sign-off command
+# make signoff    every level from a clean checkout to GDS, then sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+THREADS ?= 4
+BUILD := build/mlsd
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: model-test bench test ci early function
+
+model-test:
+	python3 model/selftest.py
+
+bench:
+	signoff run signoff/mlsd.toml --only lock,design,bench --out build/signoff/bench
+
+test: model-test bench
+
+early: $(BUILD)/4_place.def
+	signoff run signoff/mlsd.toml --early $(BUILD)/4_place.def --out build/signoff/early
+
+# Each step runs even when an earlier one failed, and the last line counts them
+CI_STEPS := model-test function check-floorplan equiv early
+
+function:
+	signoff run signoff/mlsd.toml --only lock,design,bench,mutants --out build/signoff/function
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "ci: $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,397 @@
+# mlsd floorplan
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/platform.tcl
+source $flow_dir/targets.tcl
+source $flow_dir/scan.tcl
+
+set build $platform(root)/build/mlsd
+if {[info exists ::env(BUILD)]} {
+    set build [file normalize $::env(BUILD)]
+}
+if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+}
+
+# Read the netlist
+platform_read_lefs
+platform_read_libs $platform(corner,setup)
+read_verilog $build/1_synth.v
+link_design mlsd
+source $platform(rc_tcl)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $platform(site)]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# Size the core from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $target(utilization)}]
+set core_width [expr {sqrt($core_area * $target(aspect_ratio))}]
+set core_height [expr {$core_width / $target(aspect_ratio)}]
+set sites [expr {int(ceil($core_width / $site_width))}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2 at %.0f%%" \
+    $cell_area $macro_area $core_area [expr {100 * $target(utilization)}]]
+puts [format "floorplan: core %.3f x %.3f um (%d sites, %d rows), aspect %.3f" \
+    $core_width $core_height $sites $rows [expr {$core_width / $core_height}]]
+
+# Swap the flops for scan flops
+set kept [scan_swap scan_en $target(reset_sync_patterns)]
+if {[llength $kept] != $target(reset_sync_flops)} {
+    error "floorplan: [llength $kept] flops kept out of scan, $target(reset_sync_flops) expected"
+}
+
+# Read the constraints
+# Stop on a name that matches nothing, because the timer only warns and drops
+# the constraint.
+set sdc_file $platform(root)/constraints/mlsd_func.sdc
+tee -variable sdc_log "read_sdc $sdc_file"
+set unmatched [regexp -all -line {^.*(not found|does nothing|is dropped).*$} $sdc_log]
+if {$unmatched > 0} {
+    error "floorplan: $unmatched constraints match nothing"
+}
+
+# Stop on unconstrained endpoints other than the scan inputs, which the
+# stitch after global placement drives
+tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints}
+set unconstrained {}
+foreach line [split $setup_log \n] {
+    if {[string match "  *" $line] && ![string match */SI [string trim $line]]} {
+        lappend unconstrained [string trim $line]
+    }
+}
+if {[llength $unconstrained] > 0} {
+    error "floorplan: [llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 9]"
+}
+
+set hook $platform(root)/tools/hooks/floorplan.tcl
+if {[file exists $hook]} {
+    source $hook
+}
+
+# Make the die
+set margin $target(core_margin)
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $core_width}]
+set core_y1 [expr {$margin + $core_height}]
+set die_x1 [expr {$core_x1 + $margin}]
+set die_y1 [expr {$core_y1 + $margin}]
+initialize_floorplan -site $platform(site) \
+    -die_area [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# Lay the kit's tracks on the seven layers
+set tracks_file [open $platform(kit)/openRoad/make_tracks.tcl]
+foreach line [split [read $tracks_file] \n] {
+    if {[lindex $line 0] eq "make_tracks" && [lindex $line 1] in $platform(routing_layers)} {
+        eval $line
+    }
+}
+close $tracks_file
+
+# Find the macros by role
+set roles {packet_south packet_north A1 A0 B1 B0 survivor}
+set macro_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr macro_count
+    }
+}
+if {$macro_count != [llength $roles]} {
+    error "floorplan: $macro_count macros in the netlist, [llength $roles] expected"
+}
+foreach role $roles {
+    lassign $target(macro,$role) pattern macro_orient($role)
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [plain_name $inst]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] macros match $role ($pattern)"
+    }
+    set macro_inst($role) [lindex $found 0]
+}
+
+proc master_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+lassign [master_size $macro_inst(packet_south)] packet_width packet_height
+lassign [master_size $macro_inst(A0)] reference_width reference_height
+lassign [master_size $macro_inst(survivor)] survivor_width survivor_height
+
+# Derive the macro columns from the core width
+set free_width [expr {$core_width - $packet_width - 2 * $reference_width - $survivor_width}]
+set column_a_x [expr {$packet_width + $target(strip,west) * $free_width}]
+set column_b_x [expr {$column_a_x + $reference_width \
+    + ($target(strip,lanes_a) + $target(strip,centre) + $target(strip,lanes_b)) * $free_width}]
+set survivor_x [expr {$core_width - $survivor_width}]
+puts [format "floorplan: free width %.2f um, column A at %.2f, column B at %.2f, survivor at %.2f" \
+    $free_width $column_a_x $column_b_x $survivor_x]
+
+# Centre the reference columns, so that their read fields meet in the middle
+set column_y [expr {($core_height - 2 * $reference_height) / 2}]
+
+# Share the west edge between the samples, below the packet buffer, and the
+# estimate above it
+set sample_count [llength [get_ports smp_*]]
+set estimate_count [llength [get_ports est_*]]
+set packet_y [expr {($core_height - 2 * $packet_height) * $sample_count \
+    / double($sample_count + $estimate_count)}]
+
+set location(packet_south) [list 0 $packet_y]
+set location(A1) [list $column_a_x $column_y]
+set location(B1) [list $column_b_x $column_y]
+set location(survivor) [list $survivor_x 0]
+set stacked_on {packet_north packet_south A0 A1 B0 B1}
+
+# Place the macros on the pin tracks
+# Start each upper macro one M4 track above the one below it, so that the
+# snap to the pin tracks can never pull it into an overlap.
+set track_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
+set def_orient {N R0 FN MY S R180 FS MX}
+foreach role $roles {
+    if {[dict exists $stacked_on $role]} {
+        set below [$macro_inst([dict get $stacked_on $role]) getBBox]
+        set x [expr {double([$below xMin]) / $dbu}]
+        set y [expr {double([$below yMax]) / $dbu + $track_pitch}]
+    } else {
+        lassign $location($role) x y
+        if {$role ne "survivor"} {
+            set x [expr {round($x / $site_width) * $site_width}]
+        }
+        set x [expr {$core_x0 + $x}]
+        set y [expr {$core_y0 + round($y / $row_height) * $row_height}]
+    }
+    set orient [dict get $def_orient $macro_orient($role)]
+    place_macro -macro_name [$macro_inst($role) getName] -location [list $x $y] -orientation $orient
+    $macro_inst($role) setPlacementStatus FIRM
+    set box [$macro_inst($role) getBBox]
+    puts [format "floorplan: %-12s %-16s %-2s at (%.3f, %.3f)" $role [[$macro_inst($role) getMaster] getName] \
+        $macro_orient($role) [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# Check the macros
+set grid [$tech getManufacturingGrid]
+set core [$block getCoreArea]
+set placed {}
+foreach role $roles {
+    set inst $macro_inst($role)
+    set box [$inst getBBox]
+    set orient [dict get $def_orient $macro_orient($role)]
+    if {[$inst getOrient] ne $orient} {
+        error "floorplan: $role is [$inst getOrient], $orient expected"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        error "floorplan: $role is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "floorplan: $role lies outside the core"
+    }
+    foreach other $placed {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "floorplan: $role overlaps [$other getName]"
+        }
+    }
+    lappend placed $inst
+}
+
+# Keep the pin fields free of cells
+# Cut the rows around every macro by the edge halo, then cut the wider strip
+# in front of each pin field by hand, because the row cutter takes the same
+# halo on both sides.
+lassign $target(halo,reference) - edge_halo
+cut_rows -halo_width_x $edge_halo -halo_width_y $edge_halo
+
+proc cut_rows_under {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_y [$box yMin]
+        set row_x0 [$box xMin]
+        set row_x1 [$box xMax]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($x0 - $row_x0) / $site_width}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_w $site $row_x0 $row_y $orient HORIZONTAL $west_sites $site_width
+        }
+        set east_x [expr {$row_x0 + (($x1 - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+        set east_sites [expr {($row_x1 - $east_x) / $site_width}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_e $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
+        }
+    }
+}
+
+set macro_kind {packet_south packet packet_north packet A0 reference A1 reference
+    B0 reference B1 reference survivor survivor}
+foreach role $roles {
+    lassign $target(halo,[dict get $macro_kind $role]) pin_halo
+    set pin [expr {round($pin_halo * $dbu)}]
+    set edge [expr {round($edge_halo * $dbu)}]
+    set box [$macro_inst($role) getBBox]
+    set strip_y0 [expr {max([$box yMin] - $edge, [$core yMin])}]
+    set strip_y1 [expr {min([$box yMax] + $edge, [$core yMax])}]
+    if {$macro_orient($role) in {FN S}} {
+        set strip [list [$box xMax] $strip_y0 [expr {[$box xMax] + $pin}] $strip_y1]
+    } else {
+        set strip [list [expr {[$box xMin] - $pin}] $strip_y0 [$box xMin] $strip_y1]
+    }
+    cut_rows_under {*}$strip
+    set region {}
+    foreach coordinate $strip {
+        lappend region [expr {double($coordinate) / $dbu}]
+    }
+    create_blockage -region $region
+}
+
+# Place the ports
+# Spread each group evenly over its stretch of edge, at most pin_spacing apart
+# and centred, so that a group stays near the logic it serves.
+suppress_message PPL 70
+set pin_spacing 0.864
+
+proc place_edge_pins {ports edge layer low high} {
+    global pin_spacing die_x1 die_y1
+    set count [llength $ports]
+    if {$high - $low < 0.1 * $count} {
+        error "floorplan: [format %.2f [expr {$high - $low}]] um of $edge edge for $count ports"
+    }
+    set step [expr {min($pin_spacing, ($high - $low) / double($count))}]
+    set position [expr {($low + $high - $step * ($count - 1)) / 2.0}]
+    foreach port $ports {
+        switch $edge {
+            west { set location [list 0 $position] }
+            east { set location [list $die_x1 $position] }
+            south { set location [list $position 0] }
+            north { set location [list $position $die_y1] }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        set position [expr {$position + $step}]
+    }
+}
+
+proc port_names {pattern} {
+    set names {}
+    foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+    }
+    return [lsort -dictionary $names]
+}
+
+set packet_low [expr {double([[$macro_inst(packet_south) getBBox] yMin]) / $dbu}]
+set packet_high [expr {double([[$macro_inst(packet_north) getBBox] yMax]) / $dbu}]
+set survivor_high [expr {double([[$macro_inst(survivor) getBBox] yMax]) / $dbu}]
+set core_centre [expr {($core_x0 + $core_x1) / 2}]
+
+place_edge_pins [port_names smp_*] west M4 $core_y0 [expr {$packet_low - $margin}]
+place_edge_pins [port_names est_*] west M4 [expr {$packet_high + $margin}] $core_y1
+place_edge_pins [port_names dec_*] east M4 [expr {$survivor_high + $margin}] $core_y1
+place_edge_pins [port_names ring_*] north M5 $core_x0 $core_x1
+
+# Put clk at the middle of the south edge, with the reset, the test ports and
+# the ring clock's chain beside it
+place_edge_pins {rst_n clk test_mode} south M5 [expr {$core_centre - 1.5}] [expr {$core_centre + 1.5}]
+place_edge_pins {scan_en scan_in[7] scan_out[7]} south M5 [expr {$core_centre + 1.5}] [expr {$core_centre + 4.5}]
+
+# Put the ports of each clk chain under its seventh of the core, the input a
+# quarter of the way in and the output three quarters
+set strip_width [expr {$core_width / ($target(chains) - 1)}]
+for {set chain 0} {$chain < $target(chains) - 1} {incr chain} {
+    set strip_x [expr {$core_x0 + $chain * $strip_width}]
+    set strip_middle [expr {$strip_x + $strip_width / 2}]
+    place_edge_pins [list scan_in\[$chain\]] south M5 $strip_x $strip_middle
+    place_edge_pins [list scan_out\[$chain\]] south M5 $strip_middle [expr {$strip_x + $strip_width}]
+}
+
+foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+        error "floorplan: port [$bterm getName] has no pin"
+    }
+}
+
+# Insert the taps
+tapcell -tapcell_master $platform(tap_cell) -endcap_master $platform(tap_cell) \
+    -distance $platform(tap_distance) -halo_width_x $edge_halo -halo_width_y $edge_halo
+
+# Check that every row has a tap within the kit's distance along both wells
+set tap_x [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $platform(tap_cell)} {
+        set box [$inst getBBox]
+        dict lappend tap_x [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+set row_pitch [$site getHeight]
+set reach_limit [expr {$platform(tap_distance) * $dbu}]
+set worst_reach 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    foreach neighbour [list [expr {$y - $row_pitch}] [expr {$y + $row_pitch}]] {
+        set taps {}
+        foreach row_y [list $y $neighbour] {
+            if {[dict exists $tap_x $row_y]} {
+                lappend taps {*}[dict get $tap_x $row_y]
+            }
+        }
+        set taps [lsort -integer $taps]
+        set points [list [$box xMin] [$box xMax]]
+        foreach west [lrange $taps 0 end-1] east [lrange $taps 1 end] {
+            lappend points [expr {($west + $east) / 2}]
+        }
+        foreach point $points {
+            if {$point < [$box xMin] || $point > [$box xMax]} {
+                continue
+            }
+            set nearest inf
+            foreach tap $taps {
+                set nearest [expr {min($nearest, abs($tap - $point))}]
+            }
+            if {$nearest > $reach_limit} {
+                error "floorplan: [$row getName] has no tap within $platform(tap_distance) um"
+            }
+            set worst_reach [expr {max($worst_reach, $nearest)}]
+        }
+    }
+}
+puts [format "floorplan: %d rows, every site within %.1f um of a tap" \
+    [llength [$block getRows]] [expr {double($worst_reach) / $dbu}]]
+
+write_db $build/2_floorplan.odb

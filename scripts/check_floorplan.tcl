@@ -1,0 +1,314 @@
+# Floorplan and scan check
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/platform.tcl
+source $root/flow/targets.tcl
+source $root/flow/scan.tcl
+
+set layout $root/build/mlsd/4_place.odb
+if {[info exists ::env(LAYOUT)]} {
+    set layout [file normalize $::env(LAYOUT)]
+}
+puts "check_floorplan: $layout"
+
+# Read the layout
+platform_read_lefs
+platform_read_libs $platform(corner,setup)
+if {[file extension $layout] eq ".def"} {
+    read_def $layout
+} else {
+    read_db $layout
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set passed 0
+set failed 0
+
+proc judge {name ok detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "check_floorplan: pass $name: $detail"
+    } else {
+        incr failed
+        puts "check_floorplan: FAIL $name: $detail"
+    }
+}
+
+proc microns {value} {
+    global dbu
+    return [format %.3f [expr {double($value) / $dbu}]]
+}
+
+# Utilization
+set used_area 0.0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set used_area [expr {$used_area + double([$box dx]) * [$box dy]}]
+}
+set utilization [expr {$used_area / ([$core dx] * double([$core dy]))}]
+lassign $target(placed_utilization) low high
+judge utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "%.1f%% of the core, %.0f%% to %.0f%% allowed" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+
+# Macro roles and orientations
+set def_orient {N R0 FN MY S R180 FS MX}
+set roles {packet_south packet_north A1 A0 B1 B0 survivor}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+judge macro_count [expr {[llength $macros] == [llength $roles]}] "[llength $macros] macros"
+foreach role $roles {
+    lassign $target(macro,$role) pattern orient
+    set found {}
+    foreach inst $macros {
+        if {[string match $pattern [plain_name $inst]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        judge macro_$role 0 "[llength $found] macros match $pattern"
+        continue
+    }
+    set macro_inst($role) [lindex $found 0]
+    set macro_box($role) [$macro_inst($role) getBBox]
+    set pin_side($role) [expr {$orient in {FN S} ? "east" : "west"}]
+    judge orientation_$role [expr {[$macro_inst($role) getOrient] eq [dict get $def_orient $orient]}] \
+        "[plain_name $macro_inst($role)] is [$macro_inst($role) getOrient], $orient ([dict get $def_orient $orient]) wanted"
+}
+if {[array size macro_inst] != [llength $roles]} {
+    puts "check_floorplan: $passed passed, $failed failed"
+    exit 1
+}
+
+# Macro legality
+set grid [$tech getManufacturingGrid]
+foreach role $roles {
+    set b $macro_box($role)
+    set on_grid [expr {[$b xMin] % $grid == 0 && [$b yMin] % $grid == 0}]
+    set inside [expr {[$b xMin] >= [$core xMin] && [$b yMin] >= [$core yMin]
+        && [$b xMax] <= [$core xMax] && [$b yMax] <= [$core yMax]}]
+    set clear 1
+    foreach other $roles {
+        set o $macro_box($other)
+        if {$other ne $role && [$b xMin] < [$o xMax] && [$o xMin] < [$b xMax]
+                && [$b yMin] < [$o yMax] && [$o yMin] < [$b yMax]} {
+            set clear 0
+        }
+    }
+    judge legal_$role [expr {$on_grid && $inside && $clear && [$macro_inst($role) isFixed]}] \
+        "at ([microns [$b xMin]], [microns [$b yMin]]), on grid $on_grid, inside the core $inside, clear of other macros $clear"
+}
+
+# Macro positions
+lassign [list [$macro_box(packet_south) dx] [$macro_box(A0) dx] [$macro_box(survivor) dx]] packet_width reference_width survivor_width
+set free_width [expr {[$core dx] - $packet_width - 2 * $reference_width - $survivor_width}]
+set column_a_x [expr {[$core xMin] + $packet_width + $target(strip,west) * $free_width}]
+set column_b_x [expr {$column_a_x + $reference_width
+    + ($target(strip,lanes_a) + $target(strip,centre) + $target(strip,lanes_b)) * $free_width}]
+set tolerance [expr {round(0.5 * $dbu)}]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
+judge west_flush [expr {[$macro_box(packet_south) xMin] == [$core xMin] && [$macro_box(packet_north) xMin] == [$core xMin]}] \
+    "packet buffer west edges at [microns [$macro_box(packet_south) xMin]] and [microns [$macro_box(packet_north) xMin]], core at [microns [$core xMin]]"
+judge east_flush [expr {[$macro_box(survivor) xMax] == [$core xMax]}] \
+    "survivor east edge at [microns [$macro_box(survivor) xMax]], core at [microns [$core xMax]]"
+foreach {column derived} [list A $column_a_x B $column_b_x] {
+    set upper $macro_box(${column}0)
+    set lower $macro_box(${column}1)
+    set gap [expr {[$upper yMin] - [$lower yMax]}]
+    judge column_$column [expr {abs([$lower xMin] - $derived) <= $tolerance && [$upper xMin] == [$lower xMin]
+            && $gap >= 0 && $gap <= $tolerance && abs(([$lower yMin] + [$upper yMax]) / 2.0 - $core_middle) <= $tolerance}] \
+        "${column}1 at ([microns [$lower xMin]], [microns [$lower yMin]]), ${column}0 above it by [microns $gap], x [microns $derived] derived"
+}
+set packet_gap [expr {[$macro_box(packet_north) yMin] - [$macro_box(packet_south) yMax]}]
+judge packet_stack [expr {$packet_gap >= 0 && $packet_gap <= $tolerance}] "packet buffers [microns $packet_gap] apart"
+
+# Keep-outs
+set macro_kind {packet_south packet packet_north packet A0 reference A1 reference
+    B0 reference B1 reference survivor survivor}
+set keep_outs {}
+foreach role $roles {
+    lassign $target(halo,[dict get $macro_kind $role]) pin_halo edge_halo
+    set pin [expr {round($pin_halo * $dbu)}]
+    set edge [expr {round($edge_halo * $dbu)}]
+    set b $macro_box($role)
+    if {$pin_side($role) eq "east"} {
+        lappend keep_outs [list $role [expr {[$b xMin] - $edge}] [expr {[$b yMin] - $edge}] [expr {[$b xMax] + $pin}] [expr {[$b yMax] + $edge}]]
+    } else {
+        lappend keep_outs [list $role [expr {[$b xMin] - $pin}] [expr {[$b yMin] - $edge}] [expr {[$b xMax] + $edge}] [expr {[$b yMax] + $edge}]]
+    }
+}
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set b [$inst getBBox]
+    foreach keep_out $keep_outs {
+        lassign $keep_out role x0 y0 x1 y1
+        if {[$b xMin] < $x1 && [$b xMax] > $x0 && [$b yMin] < $y1 && [$b yMax] > $y0} {
+            lappend intruders "[plain_name $inst] at $role"
+        }
+    }
+}
+judge keep_outs [expr {[llength $intruders] == 0}] "[llength $intruders] cells in the macro keep-outs [lrange $intruders 0 4]"
+
+# Pin sides
+proc port_edge {bterm} {
+    global die
+    set b [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$b xMin] == [$die xMin]} {
+        return west
+    } elseif {[$b xMax] == [$die xMax]} {
+        return east
+    } elseif {[$b yMin] == [$die yMin]} {
+        return south
+    } elseif {[$b yMax] == [$die yMax]} {
+        return north
+    }
+    return inside
+}
+
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    if {[llength [$bterm getBPins]] == 0} {
+        lappend misplaced "$name unplaced"
+        continue
+    }
+    set wanted ""
+    foreach edge {west east north south} {
+        if {[name_matches $name $target(pins,$edge)]} {
+            set wanted $edge
+        }
+    }
+    set edge [port_edge $bterm]
+    set b [[lindex [$bterm getBPins] 0] getBBox]
+    set y [expr {([$b yMin] + [$b yMax]) / 2}]
+    set x [expr {([$b xMin] + [$b xMax]) / 2}]
+    if {$edge ne $wanted} {
+        lappend misplaced "$name on the $edge edge, $wanted wanted"
+    } elseif {[string match smp_* $name] && $y > [$macro_box(packet_south) yMin]} {
+        lappend misplaced "$name not below the packet buffer"
+    } elseif {[string match est_* $name] && $y < [$macro_box(packet_north) yMax]} {
+        lappend misplaced "$name not above the packet buffer"
+    } elseif {[string match dec_* $name] && $y >= [$macro_box(survivor) yMin] && $y <= [$macro_box(survivor) yMax]} {
+        lappend misplaced "$name in front of the survivor SRAM"
+    } elseif {$name eq "clk" && abs($x - ([$core xMin] + [$core xMax]) / 2) > $target(clock_pin_window) * $dbu} {
+        lappend misplaced "clk [microns [expr {abs($x - ([$core xMin] + [$core xMax]) / 2)}]] um from the middle"
+    }
+}
+judge pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] ports misplaced [lrange $misplaced 0 4]"
+
+# Scan chains
+set chains [scan_chains $target(chains)]
+set chained [dict create]
+set broken {}
+set lengths {}
+set chain 0
+foreach item $chains {
+    lassign $item order end
+    if {$end ne "scan_out\[$chain\]"} {
+        lappend broken "chain $chain ends at '$end'"
+    }
+    set clocks [dict create]
+    foreach inst $order {
+        dict incr chained [$inst getName]
+        dict set clocks [source_port [$inst findITerm CLK]] 1
+    }
+    set wanted_clock [expr {$chain == $target(ring_chain) ? "ring_clk" : "clk"}]
+    if {[dict keys $clocks] ne [list $wanted_clock]} {
+        lappend broken "chain $chain on [dict keys $clocks], $wanted_clock wanted"
+    }
+    if {[llength $order] > 0 && [crossing_receiver [lindex $order end]]} {
+        lappend broken "chain $chain ends on the synchronizer stage [plain_name [lindex $order end]]"
+    }
+    if {$chain != $target(ring_chain)} {
+        lappend lengths [llength $order]
+    }
+    incr chain
+}
+judge chains [expr {[llength $broken] == 0}] "$target(chains) chains traced [lrange $broken 0 4]"
+set lengths [lsort -integer $lengths]
+judge chain_balance [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1}] \
+    "clk chains of [lindex $lengths 0] to [lindex $lengths end] flops"
+
+set unchained {}
+set repeated {}
+set loose_enable {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL" || ([$inst findITerm QN] eq "NULL" && [$inst findITerm Q] eq "NULL")} {
+        continue
+    }
+    set name [$inst getName]
+    if {[dict exists $chained $name]} {
+        if {[dict get $chained $name] > 1} {
+            lappend repeated [plain_name $inst]
+        }
+        if {[source_port [$inst findITerm SE]] ne "scan_en"} {
+            lappend loose_enable [plain_name $inst]
+        }
+    } elseif {![name_matches [plain_name $inst] $target(reset_sync_patterns)]} {
+        lappend unchained [plain_name $inst]
+    }
+}
+judge flops_in_chains [expr {[llength $unchained] == 0 && [llength $repeated] == 0}] \
+    "[dict size $chained] flops chained, [llength $unchained] left out [lrange $unchained 0 4], [llength $repeated] repeated"
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        incr gates
+        if {[source_port [$inst findITerm SE]] ne "scan_en"} {
+            lappend loose_enable [plain_name $inst]
+        }
+    }
+}
+judge scan_enable [expr {[llength $loose_enable] == 0}] \
+    "[llength $loose_enable] of the scan flops and $gates clock gates without scan_en on SE [lrange $loose_enable 0 4]"
+
+# Routing layers
+set routing_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        lappend routing_layers [$layer getName]
+    }
+}
+judge stack [expr {$routing_layers eq $target(routing_layers) && $platform(routing_layers) eq $target(routing_layers)
+        && $platform(max_routing_layer) eq [lindex $target(routing_layers) end]}] \
+    "layers $routing_layers, flow up to $platform(max_routing_layer)"
+set stray {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+            set layer [[$pin_box getTechLayer] getName]
+            if {$layer ni $target(routing_layers)} {
+                lappend stray "[$bterm getName] on $layer"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] ni $target(routing_layers)} {
+                lappend stray "[$net getName] on [[$wire getTechLayer] getName]"
+            }
+        }
+    }
+}
+judge layers [expr {[llength $stray] == 0}] "[llength $stray] shapes off M1-M7 [lrange $stray 0 4]"
+
+puts "check_floorplan: $passed passed, $failed failed"
+if {$failed > 0} {
+    exit 1
+}
