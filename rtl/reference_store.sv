@@ -15,11 +15,12 @@ module reference_store (
   output logic [511:0] table_read_data
 );
 
-  // Write registers, one per SRAM in the order A0, B0, A1, B1
-  logic [3:0]   write_select;
-  logic [3:0]   write_strobe;
-  logic [5:0]   write_address;
-  logic [255:0] write_data [4];
+  // Write strobes and address, one strobe per SRAM in the order A0, B0, A1, B1
+  // The builder's word register serves as the write-data register of all
+  // four SRAMs, because it holds each word for far longer than the write.
+  logic [3:0] write_select;
+  logic [3:0] write_strobe;
+  logic [5:0] write_address;
 
   assign write_select = 4'b0001 << {table_write_pair, table_write_column};
 
@@ -37,14 +38,6 @@ module reference_store (
     end
   end
 
-  for (genvar m = 0; m < 4; m++) begin : gen_write_register
-    always_ff @(posedge clk) begin
-      if (table_write && write_select[m]) begin
-        write_data[m] <= table_write_data;
-      end
-    end
-  end
-
   // SRAMs
   logic [3:0]   read_select;
   logic [255:0] read_word [4];
@@ -57,7 +50,7 @@ module reference_store (
       .enable    (read_select[m] | write_strobe[m]),
       .write     (write_strobe[m]),
       .address   (write_strobe[m] ? write_address : table_read_address),
-      .write_data(write_data[m]),
+      .write_data(table_write_data),
       .read_data (read_word[m])
     );
   end
