@@ -12,8 +12,9 @@ BUILD := build/mlsd
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
-.PHONY: model-test bench test ci early function
+.PHONY: model-test bench test ci early function signoff
 
 model-test:
 	python3 model/selftest.py
@@ -44,3 +45,8 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Whole sign-off, after the layout, the views and the project's own checks
+signoff: finish views
+	-$(MAKE) --no-print-directory checks
+	signoff run signoff/mlsd.toml --out build/signoff/mlsd

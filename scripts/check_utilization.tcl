@@ -1,0 +1,148 @@
+# Utilization check
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set name check_utilization
+
+proc fail {message} {
+    global name
+    puts "$name: FAIL $message"
+    exit 1
+}
+
+if {[catch {
+    source $root/flow/platform.tcl
+    source $root/flow/targets.tcl
+} message]} {
+    fail "cannot read the flow settings: $message"
+}
+
+set layout $root/build/mlsd/8_final.odb
+if {[info exists ::env(LAYOUT)]} {
+    set layout [file normalize $::env(LAYOUT)]
+}
+
+# Take the stage from the file name unless it is given
+# A layout before placement is judged on its synthesized area.
+set stage placed
+if {[regexp {^[23]_} [file tail $layout]]} {
+    set stage floorplan
+}
+if {[info exists ::env(STAGE)] && $::env(STAGE) ne ""} {
+    set stage $::env(STAGE)
+}
+if {$stage ni {floorplan placed}} {
+    fail "stage $stage is neither floorplan nor placed"
+}
+puts "$name: $layout at the $stage stage"
+
+# Read the layout
+if {![file exists $layout]} {
+    fail "no layout at $layout"
+}
+if {[catch {
+    platform_read_lefs
+    if {[file extension $layout] eq ".def"} {
+        read_def $layout
+    } else {
+        read_db $layout
+    }
+} message]} {
+    fail "cannot read $layout: $message"
+}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+if {$core_area <= 0} {
+    fail "the core of $layout is empty"
+}
+puts [format "$name: core %.3f x %.3f um (%.1f um2) in a die of %.3f x %.3f um" \
+    [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $core_area \
+    [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+
+# Map each scan flop back to the flop that synthesis chose
+set plain_of [dict create]
+foreach key [array names platform scan_twin,*] {
+    dict set plain_of $platform($key) [lindex [split $key ,] 1]
+}
+
+proc master_area {master} {
+    global dbu
+    return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Sum the areas by kind
+# Fillers and decaps are left out, because they only take what is left.
+set db [ord::get_db]
+set area(cells) 0.0
+set area(taps) 0.0
+set area(macros) 0.0
+set area(synthesized) 0.0
+set count(cells) 0
+set count(taps) 0
+set count(macros) 0
+set count(fill) 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    set inst_area [master_area $master]
+    if {[$master isBlock]} {
+        set kind macros
+    } elseif {$master_name eq $platform(tap_cell) || [$master getType] eq "CORE_WELLTAP"} {
+        set kind taps
+    } elseif {$master_name in $platform(fill_cells) || [$master getType] eq "CORE_SPACER"} {
+        incr count(fill)
+        continue
+    } else {
+        set kind cells
+    }
+    set area($kind) [expr {$area($kind) + $inst_area}]
+    incr count($kind)
+    if {$kind eq "taps"} {
+        continue
+    }
+    set synthesized_area $inst_area
+    if {[regexp {^(\w+)_ASAP7_75t_(\w+)$} $master_name -> cell vt] && [dict exists $plain_of $cell]} {
+        set plain [$db findMaster [dict get $plain_of $cell]_ASAP7_75t_$vt]
+        if {$plain eq "NULL"} {
+            fail "no plain flop for $master_name"
+        }
+        set synthesized_area [master_area $plain]
+    }
+    set area(synthesized) [expr {$area(synthesized) + $synthesized_area}]
+}
+if {$count(cells) == 0} {
+    fail "no standard cell in $layout"
+}
+puts [format "$name: %d cells %.1f um2, %d taps %.1f um2, %d macros %.1f um2, %d fillers and decaps left out" \
+    $count(cells) $area(cells) $count(taps) $area(taps) $count(macros) $area(macros) $count(fill)]
+
+set utilization [expr {($area(cells) + $area(taps) + $area(macros)) / $core_area}]
+puts [format "$name: utilization %.2f%% (cells, taps and macros over the core)" [expr {100 * $utilization}]]
+
+# Judge the floorplan on the synthesized area
+# The core is rounded up to whole sites and rows, so the figure sits just
+# under the target. The scan swap and the taps come after the sizing and
+# are left out.
+if {$stage eq "floorplan"} {
+    set tolerance 0.01
+    set synthesized [expr {$area(synthesized) / $core_area}]
+    set verdict [format "synthesized utilization %.2f%%, target %.0f%% within %.1f points" \
+        [expr {100 * $synthesized}] [expr {100 * $target(utilization)}] [expr {100 * $tolerance}]]
+    if {abs($synthesized - $target(utilization)) > $tolerance} {
+        fail $verdict
+    }
+    puts "$name: PASS $verdict"
+    exit 0
+}
+
+# Judge a placed or routed layout against the band
+lassign $target(placed_utilization) low high
+set verdict [format "utilization %.2f%%, band %.0f%% to %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+if {$utilization < $low || $utilization > $high} {
+    fail $verdict
+}
+puts "$name: PASS $verdict"

@@ -1,0 +1,110 @@
+# Project checks beside sign-off
+
+CHECK_LOGS := $(BUILD)/checks
+CHECK_TIMEOUT ?= 1800
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# Choose the layouts under check
+CHECK_LAYOUT ?= $(BUILD)/8_final.odb
+CHECK_DEF ?= $(BUILD)/8_final.def
+CHECK_GDS ?= $(BUILD)/8_final.gds
+CHECK_NETLIST ?= $(BUILD)/8_final.v
+
+# Take the parasitics of the views where they exist
+# A % in CHECK_SPEF stands for the corner. Build the views before the checks,
+# because a SPEF older than the layout no longer matches its nets.
+CHECK_SPEF ?= $(if $(wildcard $(BUILD)/views/mlsd_TT.spef),$(BUILD)/views/mlsd_%.spef)
+CTS_LAYOUT ?= $(BUILD)/5_cts.odb
+FLOORPLAN_LAYOUT ?= $(BUILD)/2_floorplan.odb
+CLOCK_TREE_LAYOUT ?= $(CHECK_LAYOUT)
+CLOCK_TREE_SPEF ?= $(CHECK_SPEF)
+CLOCK_TREE_CORNERS ?= SS TT FF
+IR_ACTIVITY ?=
+
+CHECKS := check-no-upper-metal check-vt-share check-utilization-floorplan check-utilization \
+	check-clock-tree report-tracks check-scan-shift check-control-x check-control-x-netlist ir-end-fed
+
+.PHONY: checks check-clock-tree-cts $(CHECKS)
+
+# Run a layout session, show its own lines as they come and fail where it
+# ends without a verdict
+# Arguments: script name, environment settings, log name
+define check_session
+	@mkdir -p $(CHECK_LOGS)
+	@echo "$(1): log in $(CHECK_LOGS)/$(3).log"
+	@$(2) timeout $(CHECK_TIMEOUT) $(PNR) scripts/$(1).tcl 2>&1 | tee $(CHECK_LOGS)/$(3).log \
+		| grep --line-buffered '^$(1):'; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ]; then \
+		grep -q '^$(1): FAIL' $(CHECK_LOGS)/$(3).log \
+			|| echo "$(1): FAIL the session ended with $$status (124 is the time limit), see $(CHECK_LOGS)/$(3).log"; \
+		exit 1; \
+	fi; \
+	grep -q '^$(1): PASS' $(CHECK_LOGS)/$(3).log \
+		|| { echo "$(1): FAIL the session gave no verdict, see $(CHECK_LOGS)/$(3).log"; exit 1; }
+endef
+
+# Run every check to its end, then give the verdict
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+		$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
+	echo "checks: PASS $(words $(CHECKS)) checks"
+
+# Check for shapes above M7
+check-no-upper-metal:
+	@mkdir -p $(CHECK_LOGS)
+	@timeout $(CHECK_TIMEOUT) $(CHECK_PYTHON) scripts/check_no_upper_metal.py $(CHECK_GDS)
+
+# Count the SLVT share
+check-vt-share:
+	@timeout $(CHECK_TIMEOUT) python3 scripts/check_vt_share.py $(CHECK_DEF)
+
+# Check utilization at the floorplan and of the layout
+check-utilization-floorplan:
+	$(call check_session,check_utilization,LAYOUT=$(FLOORPLAN_LAYOUT) STAGE=floorplan,utilization_floorplan)
+
+check-utilization:
+	$(call check_session,check_utilization,LAYOUT=$(CHECK_LAYOUT) STAGE=placed,utilization)
+
+# Check insertion delay and skew, one session per corner
+check-clock-tree:
+	@mkdir -p $(CHECK_LOGS)
+	@failed=""; \
+	for corner in $(CLOCK_TREE_CORNERS); do \
+		$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clock-tree-corner CORNER=$$corner || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_clock_tree: FAIL at$$failed"; exit 1; fi; \
+	echo "check_clock_tree: PASS at $(CLOCK_TREE_CORNERS)"
+
+.PHONY: check-clock-tree-corner
+check-clock-tree-corner:
+	$(call check_session,check_clock_tree,LAYOUT=$(CLOCK_TREE_LAYOUT) SPEF=$(subst %,$(CORNER),$(CLOCK_TREE_SPEF)) CORNER=$(CORNER),clock_tree_$(CORNER))
+
+# Check the tree right after its stage, with estimated parasitics
+check-clock-tree-cts:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clock-tree CLOCK_TREE_LAYOUT=$(CTS_LAYOUT) CLOCK_TREE_SPEF=
+
+# Report the track use of the grid and the signals
+report-tracks:
+	$(call check_session,report_tracks,LAYOUT=$(CHECK_LAYOUT) TABLE=$(CHECK_LOGS)/tracks.txt,tracks)
+
+# Shift through every chain
+check-scan-shift:
+	@mkdir -p $(CHECK_LOGS)
+	@PNR="$(PNR)" SIM="$(SIM)" python3 scripts/check_scan_shift.py $(CHECK_LAYOUT) --work $(CHECK_LOGS)/scan_shift
+
+# Check the control outputs after reset
+check-control-x:
+	@mkdir -p $(CHECK_LOGS)
+	@SIM="$(SIM)" python3 scripts/check_control_x.py --work $(CHECK_LOGS)/control_x
+
+check-control-x-netlist:
+	@mkdir -p $(CHECK_LOGS)
+	@SIM="$(SIM)" python3 scripts/check_control_x.py --netlist $(CHECK_NETLIST) --work $(CHECK_LOGS)/control_x_netlist
+
+# Report the static drop with the straps fed at their ends, for the top
+ir-end-fed:
+	$(call check_session,ir_end_fed,LAYOUT=$(CHECK_LAYOUT) SPEF=$(subst %,TT,$(CHECK_SPEF)) ACTIVITY=$(IR_ACTIVITY) WORK=$(CHECK_LOGS)/ir_end_fed,ir_end_fed)
