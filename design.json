@@ -71,7 +71,9 @@
       "+test=holdoff",
       "+test=core_reset",
       "+test=ring",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=metric_shift",
+      "+test=gaps"
     ],
     "timescale": "1ns/1ps"
   },

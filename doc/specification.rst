@@ -298,8 +298,10 @@ later cycle, so its write data never change at a write strobe. A packet end
 writes the word at once, with a pad if it holds one slot. The writer keeps one
 word free for a marker: a data word is stored only if a word would stay free
 after it. A marker that finds no free word is kept pending (up to 15) and
-written, in order, as soon as a word frees. A packet can therefore occupy at
-most 1,022 slots. A read and a write of one SRAM in the same cycle cannot
+written, in order, as soon as a word frees. The SRAMs therefore hold at most
+1,022 data slots. The decoder takes slots ahead into a two-slot input queue,
+also while it waits for a table, so the block holds at most 1,024 data slots
+ahead of decoding, and the 1,025th word finds the buffer full. A read and a write of one SRAM in the same cycle cannot
 happen, because reads take priority and the write waits in its register.
 
 Packet sequencing
@@ -328,13 +330,14 @@ way:
 4. While add-compare-select waits, the packet buffer is not read and fills at
    the input rate.
 
-The longest lossless hold-off counts only the packet buffer. With ``B`` slots
-already in the buffer when ``dec_ready`` falls and a word every ``T`` cycles,
-the buffer overflows after ``(1,022 - B) x T`` cycles. The largest backlog in
-back-to-back traffic is the table build of one packet, ``13,312 / T`` words.
-At 26 Mbit/s (``T`` = 32) that gives ``B = 416`` and a hold-off of at least
-19,392 cycles (23 us). At 20 Mbit/s (``T`` = 42) it gives ``B = 317`` and at
-least 29,610 cycles (35 us).
+The longest lossless hold-off counts only the packet buffer and the
+decoder's input queue. With ``B`` data slots held ahead of decoding when
+``dec_ready`` falls and a word every ``T`` cycles, the buffer overflows after
+``(1,024 - B) x T`` cycles. The largest backlog in back-to-back traffic is the
+table build of one packet, ``13,312 / T`` words. At 26 Mbit/s (``T`` = 32)
+that gives ``B = 416`` and a hold-off of at least 19,456 cycles (23 us). At
+20 Mbit/s (``T`` = 42) it gives ``B = 317`` and at least 29,694 cycles
+(35 us).
 
 Throughput
 ----------

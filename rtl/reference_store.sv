@@ -73,7 +73,7 @@ module reference_store (
   write_strobe_apart: assert property (@(posedge clk) disable iff (!rst_n)
     table_write |=> !table_write);
 
-  no_read_at_write: assert property (@(posedge clk) disable iff (!rst_n)
+  no_read_at_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (read_select & write_strobe) == 4'b0000);
 
 endmodule

@@ -1,0 +1,1654 @@
+// mlsd top-level testbench
+`timescale 1ns/1ps
+
+module mlsd_tb;
+
+  import mlsd_tb_pkg::*;
+
+  // Design ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic smp_valid = 1'b0;
+  logic smp_sop = 1'b0;
+  logic smp_eop = 1'b0;
+  logic [23:0] smp_data = '0;
+  logic est_valid = 1'b0;
+  logic est_last = 1'b0;
+  logic [39:0] est_data = '0;
+  logic est_ready;
+  logic dec_valid;
+  logic dec_last;
+  logic [7:0] dec_data;
+  logic dec_ready = 1'b0;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [47:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [47:0] ring_out_data;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  mlsd dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .smp_valid(smp_valid),
+    .smp_sop(smp_sop),
+    .smp_eop(smp_eop),
+    .smp_data(smp_data),
+    .est_valid(est_valid),
+    .est_last(est_last),
+    .est_data(est_data),
+    .est_ready(est_ready),
+    .dec_valid(dec_valid),
+    .dec_last(dec_last),
+    .dec_data(dec_data),
+    .dec_ready(dec_ready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clocks
+  real period_ns = 1.19;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Start the ring clock off the clk grid so that the two never line up
+  initial begin
+    #3.7;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Error reporting
+  int errors = 0;
+  string test_name = "workload";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("[%0d] ERROR: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // Watchdog
+  longint watchdog_cycles = 60000;
+
+  initial begin
+    forever begin
+      repeat (1000) @(posedge clk);
+      if (cycle > watchdog_cycles) begin
+        $display("[%0d] ERROR: watchdog, test %s still running after %0d cycles", cycle, test_name,
+                 watchdog_cycles);
+        $display("BENCH FAIL");
+        $error("watchdog");
+        $finish;
+      end
+    end
+  end
+
+  // Case file contents
+  logic [63:0] case_words [CASE_WORDS];
+  logic [40:0] estimate_beats [$];
+  int estimate_first [$];
+  int estimate_size [$];
+  logic [25:0] sample_words [$];
+  int packet_first [$];
+  int packet_size [$];
+  logic [8:0] expected_beats [$];
+  int expected_first [$];
+  int expected_size [$];
+  int packet_expected [$];
+
+  function automatic bit estimate_good(int index);
+    return estimate_size[index] == 6;
+  endfunction
+
+  // Load a case, or add its packets behind those already loaded
+  task automatic load_case(string name, bit append = 0);
+    string path;
+    bit ended;
+    bit estimate_open;
+    bit packet_open;
+    bit expected_open;
+    int good;
+    int first_packet;
+    int first_expected;
+
+    path = {"tests/cases/", name, ".mem"};
+    foreach (case_words[i]) begin
+      case_words[i] = '0;
+    end
+    $readmemh(path, case_words);
+    if (!append) begin
+      estimate_beats.delete();
+      estimate_first.delete();
+      estimate_size.delete();
+      sample_words.delete();
+      packet_first.delete();
+      packet_size.delete();
+      expected_beats.delete();
+      expected_first.delete();
+      expected_size.delete();
+      packet_expected.delete();
+    end
+    first_packet = packet_size.size();
+    first_expected = expected_size.size();
+    ended = 0;
+    estimate_open = 0;
+    packet_open = 0;
+    expected_open = 0;
+
+    // Split the records into estimates, packets and expected decisions
+    for (int i = 0; i < CASE_WORDS && !ended; i++) begin
+      logic [63:0] word;
+      word = case_words[i];
+      case (word[63:60])
+        RECORD_ESTIMATE: begin
+          if (!estimate_open) begin
+            estimate_first.push_back(estimate_beats.size());
+            estimate_size.push_back(0);
+            estimate_open = 1;
+          end
+          estimate_beats.push_back(word[40:0]);
+          estimate_size[estimate_size.size() - 1]++;
+          if (word[40]) begin
+            estimate_open = 0;
+          end
+        end
+        RECORD_SAMPLE: begin
+          if (word[24]) begin
+            if (packet_open) begin
+              fail($sformatf("%s: packet %0d has no end word", path, packet_size.size() - 1));
+            end
+            packet_first.push_back(sample_words.size());
+            packet_size.push_back(0);
+            packet_open = 1;
+          end else if (!packet_open) begin
+            fail($sformatf("%s: sample word %0d outside a packet", path, i));
+          end
+          sample_words.push_back(word[25:0]);
+          packet_size[packet_size.size() - 1]++;
+          if (word[25]) begin
+            packet_open = 0;
+          end
+        end
+        RECORD_DECISION: begin
+          if (!expected_open) begin
+            expected_first.push_back(expected_beats.size());
+            expected_size.push_back(0);
+            expected_open = 1;
+          end
+          expected_beats.push_back(word[8:0]);
+          expected_size[expected_size.size() - 1]++;
+          if (word[8]) begin
+            expected_open = 0;
+          end
+        end
+        RECORD_END: begin
+          ended = 1;
+        end
+        default: begin
+          fail($sformatf("%s: record %0d has type %0d", path, i, word[63:60]));
+          ended = 1;
+        end
+      endcase
+    end
+
+    // Pair packets with estimates and expected decisions
+    if (!ended || estimate_open || packet_open || expected_open) begin
+      fail($sformatf("%s: missing or unfinished records", path));
+    end
+    if (estimate_size.size() != packet_size.size()) begin
+      fail($sformatf("%s: %0d estimates for %0d packets", path, estimate_size.size(), packet_size.size()));
+    end
+    good = first_expected;
+    for (int p = first_packet; p < packet_size.size(); p++) begin
+      if (p < estimate_size.size() && estimate_good(p)) begin
+        packet_expected.push_back(good);
+        if (good >= expected_size.size()) begin
+          fail($sformatf("%s: no expected decisions for packet %0d", path, p));
+        end else if (expected_size[good] != (packet_size[p] + 7) / 8) begin
+          fail($sformatf("%s: packet %0d has %0d bits and %0d expected beats", path, p, packet_size[p],
+                         expected_size[good]));
+        end
+        good++;
+      end else begin
+        packet_expected.push_back(-1);
+      end
+    end
+    if (good != expected_size.size()) begin
+      fail($sformatf("%s: %0d good estimates for %0d expected packets", path, good - first_expected,
+                     expected_size.size() - first_expected));
+    end
+    note($sformatf("case %s: packets %0d to %0d, %0d with a good estimate", name, first_packet,
+                   packet_size.size() - 1, good - first_expected));
+  endtask
+
+  // Sample the outputs at the falling edge. With zero-delay gate models an
+  // output changes in the same time step as the rising edge that launches it.
+  logic est_ready_sampled = 1'b0;
+  logic dec_valid_sampled = 1'b0;
+  logic dec_last_sampled = 1'b0;
+  logic [7:0] dec_data_sampled = '0;
+  bit judge_outputs = 0;
+  bit core_quiet = 0;
+  bit held_beat = 0;
+  logic [8:0] held_value = '0;
+  bit dec_ready_hold = 0;
+  int dec_ready_period = 1;
+  bit dec_ready_random = 0;
+  bit ready_next = 0;
+  bit build_watch = 0;
+  longint build_start = 0;
+  logic [31:0] random_state = 32'h1234_5678;
+
+  // Deterministic stimulus randomness (xorshift)
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  always @(negedge clk) begin
+    est_ready_sampled <= est_ready;
+    dec_valid_sampled <= dec_valid;
+    dec_last_sampled <= dec_last;
+    dec_data_sampled <= dec_data;
+
+    // Check control outputs and held beats
+    if (judge_outputs) begin
+      if ($isunknown({est_ready, dec_valid})) begin
+        fail($sformatf("unknown control output: est_ready %b dec_valid %b", est_ready, dec_valid));
+      end else if (dec_valid && $isunknown({dec_last, dec_data})) begin
+        fail($sformatf("unknown decision beat: dec_last %b dec_data %b", dec_last, dec_data));
+      end
+      if (held_beat && !core_quiet && (dec_valid !== 1'b1 || {dec_last, dec_data} !== held_value)) begin
+        fail($sformatf("beat %b_%h changed to valid %b %b_%h while dec_ready was low",
+                       held_value[8], held_value[7:0], dec_valid, dec_last, dec_data));
+      end
+    end
+
+    // A table build keeps est_ready low
+    if (build_watch && !core_quiet && est_ready === 1'b1) begin
+      if (cycle - build_start < 13312) begin
+        fail($sformatf("est_ready high %0d cycles after a good estimate", cycle - build_start));
+      end
+      build_watch = 0;
+    end
+
+    // Drive dec_ready for the coming edge
+    if (dec_ready_random) begin
+      ready_next = !dec_ready_hold && next_random() % 4 != 0;
+    end else begin
+      ready_next = !dec_ready_hold && (cycle % dec_ready_period == 0);
+    end
+    held_beat = dec_valid === 1'b1 && !ready_next;
+    held_value = {dec_last, dec_data};
+    dec_ready <= ready_next;
+  end
+
+  // Decision checker
+  expect_entry_t expect_queue [$];
+  logic [8:0] closed_beats [$];
+  int beat_index = 0;
+  int beats_received = 0;
+  int packets_done = 0;
+  int lasts_since_clear = 0;
+  longint entry_first_cycle [$];
+  bit checking = 0;
+
+  function automatic void report_mismatch(int packet, int beat, logic [8:0] expected,
+                                          logic [8:0] seen);
+    fail($sformatf("packet %0d beat %0d: expected last %b data %h, seen last %b data %h", packet,
+                   beat, expected[8], expected[7:0], seen[8], seen[7:0]));
+  endfunction
+
+  function automatic void finish_entry(string outcome);
+    note($sformatf("packet %0d (%0d bits) %s", expect_queue[0].packet,
+                   packet_size[expect_queue[0].packet], outcome));
+    void'(expect_queue.pop_front());
+    beat_index = 0;
+    packets_done++;
+  endfunction
+
+  // Judge a closed packet once its last beat has arrived
+  function automatic void judge_closed(int packet);
+    int expected;
+    int compared;
+    int first;
+
+    expected = expected_size[packet_expected[packet]];
+    first = expected_first[packet_expected[packet]];
+    if (closed_beats.size() > expected) begin
+      fail($sformatf("closed packet %0d gave %0d beats, more than its %0d", packet,
+                     closed_beats.size(), expected));
+    end
+    // Leave out the last 17 beats, because the flush of a closed packet decides
+    // at most its last 128 bits without the samples that were dropped.
+    compared = closed_beats.size() - 17;
+    for (int b = 0; b < compared; b++) begin
+      if (closed_beats[b] !== expected_beats[first + b]) begin
+        report_mismatch(packet, b, expected_beats[first + b], closed_beats[b]);
+      end
+    end
+    closed_beats.delete();
+  endfunction
+
+  function automatic void take_beat(logic [8:0] beat);
+    int packet;
+    int expected_index;
+    logic [8:0] expected;
+
+    beats_received++;
+    if (beat[8]) begin
+      lasts_since_clear++;
+    end
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("unexpected beat: last %b data %h", beat[8], beat[7:0]));
+      return;
+    end
+    if (beat_index == 0) begin
+      entry_first_cycle.push_back(cycle);
+    end
+    packet = expect_queue[0].packet;
+    expected_index = expected_first[packet_expected[packet]] + beat_index;
+
+    // Exact packets compare beat by beat
+    if (expect_queue[0].mode == EXPECT_EXACT) begin
+      expected = expected_beats[expected_index];
+      if (beat !== expected) begin
+        report_mismatch(packet, beat_index, expected, beat);
+      end
+      beat_index++;
+      if (beat[8] || beat_index == expected_size[packet_expected[packet]]) begin
+        finish_entry(beat[8] && beat === expected ? "decoded" : "ended wrongly");
+      end
+      return;
+    end
+
+    // Closed packets are a prefix of the whole packet
+    closed_beats.push_back(beat);
+    beat_index++;
+    if (beat[8]) begin
+      judge_closed(packet);
+      finish_entry($sformatf("closed after %0d beats", beat_index));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (checking && dec_valid_sampled === 1'b1 && dec_ready === 1'b1) begin
+      take_beat({dec_last_sampled, dec_data_sampled});
+    end
+  end
+
+  function automatic void expect_packet(int packet, expect_mode_t mode = EXPECT_EXACT);
+    expect_entry_t entry;
+    if (packet_expected[packet] < 0) begin
+      return;
+    end
+    entry.packet = packet;
+    entry.mode = mode;
+    expect_queue.push_back(entry);
+  endfunction
+
+  // Drop what a core reset discards
+  function automatic void drop_expectations();
+    if (expect_queue.size() > 0) begin
+      note($sformatf("decision stream cut after %0d beats of packet %0d, %0d packets dropped",
+                     beat_index, expect_queue[0].packet, expect_queue.size()));
+    end
+    expect_queue.delete();
+    closed_beats.delete();
+    beat_index = 0;
+    lasts_since_clear = 0;
+  endfunction
+
+  task automatic wait_decisions();
+    while (expect_queue.size() > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Estimate port
+  estimate_job_t estimate_jobs [$];
+  bit estimate_busy = 0;
+  int estimates_done = 0;
+  int core_resets = 0;
+
+  initial begin
+    estimate_job_t job;
+    int generation;
+    bit aborted;
+    forever begin
+      while (estimate_jobs.size() == 0) begin
+        @(negedge clk);
+      end
+      job = estimate_jobs.pop_front();
+      estimate_busy = 1;
+      generation = core_resets;
+      aborted = 0;
+
+      // Offer each beat until it is taken, and give up on a core reset
+      for (int b = 0; b < job.beats && !aborted; b++) begin
+        @(negedge clk);
+        est_valid = 1'b1;
+        {est_last, est_data} = estimate_beats[estimate_first[job.index] + b];
+        do begin
+          @(posedge clk);
+          aborted = core_resets != generation;
+        end while (est_ready_sampled !== 1'b1 && !aborted);
+      end
+      if (!aborted && job.beats == estimate_size[job.index] && estimate_good(job.index)) begin
+        build_start = cycle;
+        build_watch = 1;
+      end
+      @(negedge clk);
+      est_valid = 1'b0;
+      est_last = 1'b0;
+      est_data = '0;
+      estimates_done += aborted ? 0 : 1;
+      estimate_busy = 0;
+    end
+  end
+
+  task automatic queue_estimate(int index, int beats = -1);
+    estimate_job_t job;
+    job.index = index;
+    job.beats = beats < 0 ? estimate_size[index] : beats;
+    estimate_jobs.push_back(job);
+  endtask
+
+  task automatic wait_estimates();
+    while (estimate_jobs.size() > 0 || estimate_busy) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Sample port
+  int words_sent = 0;
+  int backlog_limit = 0;
+
+  // Send words of a packet, one every gap cycles
+  task automatic send_words(int packet, int first, int count, int gap, bit start_now = 0);
+    for (int w = first; w < first + count; w++) begin
+
+      // Keep the packet buffer short of full
+      while (backlog_limit > 0 && words_sent - 8 * beats_received >= backlog_limit) begin
+        @(negedge clk);
+      end
+      if (!(start_now && w == first)) begin
+        @(negedge clk);
+      end
+      smp_valid = 1'b1;
+      {smp_eop, smp_sop, smp_data} = sample_words[packet_first[packet] + w];
+      words_sent++;
+      @(negedge clk);
+      smp_valid = 1'b0;
+      smp_sop = 1'b0;
+      smp_eop = 1'b0;
+      smp_data = '0;
+      repeat (gap - 2) @(negedge clk);
+    end
+  endtask
+
+  task automatic send_packet(int packet, int gap, bit start_now = 0);
+    send_words(packet, 0, packet_size[packet], gap, start_now);
+  endtask
+
+  // Ring slot engine
+  typedef enum logic [1:0] {
+    RING_RUN,
+    RING_HOLD,
+    RING_WAKE
+  } ring_state_t;
+
+  ring_state_t ring_state = RING_HOLD;
+  int ring_count = 0;
+  int ring_hold_cycles = 6;
+  int ring_reset_request = 0;
+  int ring_reset_on_start = 0;
+  longint ring_cycle = 0;
+  int ring_resets_done = 0;
+  int ring_dropped = 0;
+  bit ring_checks_on = 0;
+  logic [47:0] ring_queue [$];
+  bit slot_valid = 0;
+  logic [47:0] slot_word = '0;
+  bit ring_pending = 0;
+  logic [47:0] ring_pending_word = '0;
+  slot_result_t slot_results [$];
+  logic [47:0] ring_responses [$];
+  int ring_passed = 0;
+  bit core_window = 1;
+
+  function automatic slot_result_t make_result(slot_outcome_t outcome, logic [47:0] word);
+    slot_result_t result;
+    result.outcome = outcome;
+    result.word = word;
+    return result;
+  endfunction
+
+  function automatic logic [47:0] slot_answer(logic [2:0] op, logic [47:0] request);
+    return ring_word(op, 5'd0, word_addr(request), 32'd0);
+  endfunction
+
+  function automatic string word_text(logic [47:0] word);
+    return $sformatf("%s hop %0d addr %h data %h", op_name(word_op(word)), word_hop(word),
+                     word_addr(word), word_data(word));
+  endfunction
+
+  // Judge the output that the last edge made from the slot driven before it
+  function automatic void check_ring_output();
+    logic [47:0] out;
+    logic [47:0] expected;
+
+    out = ring_out_data;
+    if (!ring_checks_on) begin
+      return;
+    end
+    if ($isunknown(ring_out_valid) || (ring_out_valid && $isunknown(ring_out_data))) begin
+      fail($sformatf("unknown ring output: valid %b data %h", ring_out_valid, ring_out_data));
+      return;
+    end
+    if ((ring_state == RING_HOLD && ring_count >= 3) || ring_state == RING_WAKE) begin
+      if (ring_out_valid) begin
+        fail($sformatf("ring output during ring reset: %s", word_text(out)));
+      end
+      return;
+    end
+
+    // An empty slot carries nothing or the answer of the pending access
+    if (!slot_valid) begin
+      if (!ring_out_valid) begin
+        return;
+      end
+      if (ring_pending && is_response(out) && word_op(out) != OP_BUSY && word_hop(out) == 0 &&
+          word_addr(out) == word_addr(ring_pending_word) &&
+          (word_op(out) == OP_READ_RESPONSE || word_data(out) == 0)) begin
+        ring_responses.push_back(out);
+        ring_pending = 0;
+      end else begin
+        fail($sformatf("unexpected ring word in an empty slot: %s", word_text(out)));
+      end
+      return;
+    end
+
+    // Responses and requests for other nodes pass
+    if (is_response(slot_word) || word_hop(slot_word) != 0) begin
+      expected = slot_word;
+      if (!is_response(slot_word)) begin
+        expected[44:40] = word_hop(slot_word) - 1;
+      end
+      if (!ring_out_valid || out !== expected) begin
+        fail($sformatf("ring word %s left as %s", word_text(slot_word),
+                       ring_out_valid ? word_text(out) : "an empty slot"));
+      end else begin
+        ring_passed++;
+      end
+      return;
+    end
+
+    // Request for this node
+    if (!ring_out_valid) begin
+      if (ring_pending) begin
+        fail($sformatf("request %s taken while %s is pending", word_text(slot_word),
+                       word_text(ring_pending_word)));
+      end
+      ring_pending = 1;
+      ring_pending_word = slot_word;
+      slot_results.push_back(make_result(SLOT_STARTED, out));
+      if (ring_reset_on_start > 0) begin
+        ring_reset_request = ring_reset_on_start;
+        ring_reset_on_start = 0;
+      end
+    end else if (out === slot_answer(OP_BUSY, slot_word) && ring_pending) begin
+      slot_results.push_back(make_result(SLOT_BUSY, out));
+    end else if (out === slot_answer(OP_ERROR, slot_word) && core_window) begin
+      slot_results.push_back(make_result(SLOT_ERROR, out));
+    end else begin
+      fail($sformatf("request %s answered in its slot with %s", word_text(slot_word),
+                     word_text(out)));
+      slot_results.push_back(make_result(SLOT_ERROR, out));
+    end
+  endfunction
+
+  // Words that the node must ignore while in ring reset
+  function automatic logic [47:0] ignored_word(int index);
+    case (index % 3)
+      0: return ring_word(OP_READ, 5'd0, ADDR_ID, 32'd0);
+      1: return ring_word(OP_WRITE, 5'd0, ADDR_PACKET_COUNT, 32'd0);
+      default: return ring_word(OP_READ, 5'd2, ADDR_STATUS, 32'h0BAD_0001);
+    endcase
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_state != RING_RUN) begin
+      ring_count++;
+    end
+    if (ring_state == RING_HOLD && ring_count == 3) begin
+      ring_checks_on = 1;
+      if (ring_pending) begin
+        ring_pending = 0;
+        ring_dropped++;
+      end
+    end
+    check_ring_output();
+
+    // Next slot
+    slot_valid = 0;
+    slot_word = '0;
+    case (ring_state)
+      RING_RUN: begin
+        if (ring_reset_request > 0) begin
+          ring_rst_n = 1'b0;
+          ring_hold_cycles = ring_reset_request;
+          ring_reset_request = 0;
+          ring_state = RING_HOLD;
+          ring_count = 0;
+        end else if (ring_queue.size() > 0) begin
+          slot_valid = 1;
+          slot_word = ring_queue.pop_front();
+        end
+      end
+      RING_HOLD: begin
+        if (ring_count >= ring_hold_cycles) begin
+          ring_rst_n = 1'b1;
+          ring_state = RING_WAKE;
+          ring_count = 0;
+        end else if (ring_count >= 3) begin
+          slot_valid = 1;
+          slot_word = ignored_word(ring_count);
+        end
+      end
+      default: begin
+        if (ring_count == 2) begin
+          ring_state = RING_RUN;
+          ring_resets_done++;
+          if (ring_queue.size() > 0) begin
+            slot_valid = 1;
+            slot_word = ring_queue.pop_front();
+          end
+        end
+      end
+    endcase
+    ring_in_valid = slot_valid;
+    ring_in_data = slot_word;
+  end
+
+  // Ring accesses
+  task automatic ring_start(logic [47:0] request, output slot_result_t result);
+    int waited;
+    ring_queue.push_back(request);
+    waited = 0;
+    while (slot_results.size() == 0) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("request %s never reached the node", word_text(request)));
+        result = make_result(SLOT_ERROR, 48'd0);
+        return;
+      end
+    end
+    result = slot_results.pop_front();
+  endtask
+
+  task automatic ring_wait_response(output logic [47:0] reply, output bit answered);
+    int waited;
+    int dropped;
+    dropped = ring_dropped;
+    waited = 0;
+    answered = 0;
+    reply = '0;
+    while (ring_responses.size() == 0) begin
+      @(posedge ring_clk);
+      waited++;
+      if (ring_dropped != dropped) begin
+        return;
+      end
+      if (waited > 200) begin
+        fail("no response from the node within 200 ring cycles");
+        return;
+      end
+    end
+    reply = ring_responses.pop_front();
+    answered = 1;
+  endtask
+
+  task automatic ring_access(logic [2:0] op, logic [7:0] addr, logic [31:0] data,
+                             output logic [47:0] reply);
+    slot_result_t result;
+    bit answered;
+    ring_start(ring_word(op, 5'd0, addr, data), result);
+    if (result.outcome != SLOT_STARTED) begin
+      reply = result.word;
+      return;
+    end
+    ring_wait_response(reply, answered);
+  endtask
+
+  task automatic ring_read(logic [7:0] addr, output logic [31:0] value);
+    logic [47:0] reply;
+    ring_access(OP_READ, addr, 32'd0, reply);
+    if (word_op(reply) != OP_READ_RESPONSE) begin
+      fail($sformatf("read of %h answered with %s", addr, word_text(reply)));
+    end
+    value = word_data(reply);
+  endtask
+
+  task automatic ring_write(logic [7:0] addr, logic [31:0] data);
+    logic [47:0] reply;
+    ring_access(OP_WRITE, addr, data, reply);
+    if (word_op(reply) != OP_WRITE_RESPONSE) begin
+      fail($sformatf("write of %h to %h answered with %s", data, addr, word_text(reply)));
+    end
+    if (addr == ADDR_PACKET_COUNT) begin
+      lasts_since_clear = 0;
+    end
+  endtask
+
+  task automatic expect_register(logic [7:0] addr, logic [31:0] expected, string name);
+    logic [31:0] value;
+    ring_read(addr, value);
+    if (value !== expected) begin
+      fail($sformatf("%s reads %h, expected %h", name, value, expected));
+    end else begin
+      note($sformatf("%s = %h", name, value));
+    end
+  endtask
+
+  task automatic expect_error(logic [2:0] op, logic [7:0] addr, logic [31:0] data, string what);
+    logic [47:0] reply;
+    ring_access(op, addr, data, reply);
+    if (reply !== slot_answer(OP_ERROR, reply)) begin
+      fail($sformatf("%s answered with %s, expected an error", what, word_text(reply)));
+    end else begin
+      note($sformatf("%s answered with an error", what));
+    end
+  endtask
+
+  // Status checks common to every run
+  task automatic check_counters(logic [31:0] status);
+    expect_register(ADDR_STATUS, status, "STATUS");
+    expect_register(ADDR_PACKET_COUNT, lasts_since_clear, "PACKET_COUNT");
+  endtask
+
+  // Core reset
+
+  function automatic void check_core_quiet(string when);
+    if (est_ready !== 1'b0 || dec_valid !== 1'b0) begin
+      fail($sformatf("core reset, %s: est_ready %b dec_valid %b", when, est_ready, dec_valid));
+    end
+  endfunction
+
+  task automatic close_core_window(int generation);
+    repeat (10) @(posedge ring_clk);
+    if (core_resets == generation) begin
+      core_window = 0;
+    end
+  endtask
+
+  // Hold rst_n low, check the ports while the core is in reset, and return
+  // in the first cycle after the reset ends (est_ready high)
+  task automatic core_reset(int hold_cycles, int next_estimate = -1);
+    int waited;
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_window = 1;
+    core_quiet = 1;
+    core_resets++;
+    note($sformatf("core reset asserted for %0d cycles", hold_cycles));
+    repeat (4) @(negedge clk);
+
+    // The reset has acted
+    drop_expectations();
+    estimate_jobs.delete();
+    build_watch = 0;
+    if (next_estimate >= 0) begin
+      queue_estimate(next_estimate);
+    end
+    repeat (hold_cycles) begin
+      check_core_quiet("in reset");
+      @(negedge clk);
+    end
+
+    // Release and find the first cycle
+    rst_n = 1'b1;
+    repeat (2) begin
+      @(negedge clk);
+      check_core_quiet("leaving reset");
+    end
+    waited = 0;
+    while (est_ready !== 1'b1) begin
+      if (waited == 2) begin
+        fail("est_ready not high in the first cycle after the core reset");
+        break;
+      end
+      @(negedge clk);
+      waited++;
+    end
+    core_quiet = 0;
+    note("core out of reset");
+    fork
+      close_core_window(core_resets);
+    join_none
+  endtask
+
+  // A request for this node right after a core reset is still refused
+  task automatic expect_error_after_core_reset();
+    logic [47:0] reply;
+    ring_access(OP_READ, ADDR_ID, 32'd0, reply);
+    if (reply !== slot_answer(OP_ERROR, reply)) begin
+      fail($sformatf("read right after the core reset answered with %s", word_text(reply)));
+    end else begin
+      note("ring read right after the core reset answered with an error");
+    end
+  endtask
+
+  task automatic expect_error_in_core_reset(int delay_cycles);
+    repeat (delay_cycles) @(negedge clk);
+    expect_error(OP_READ, ADDR_CONTROL, 32'd0, "read during the core reset");
+  endtask
+
+  // Throughput figure between the first beats of two packets
+  task automatic report_figure(string name, int from_entry, int to_entry, int bits, real limit);
+    real value;
+    if (entry_first_cycle.size() <= to_entry) begin
+      fail($sformatf("no first beat for packet %0d", to_entry));
+      return;
+    end
+    value = real'(entry_first_cycle[to_entry] - entry_first_cycle[from_entry]) / real'(bits);
+    $display("FIGURE %s %0.3f", name, value);
+    if (limit > 0.0 && value > limit) begin
+      fail($sformatf("%s is %0.3f, above %0.1f", name, value, limit));
+    end
+  endtask
+
+  function automatic longint decode_budget(int first, int count);
+    longint total;
+    total = 0;
+    for (int p = first; p < first + count; p++) begin
+      total += packet_size[p] * 32 > 13312 ? packet_size[p] * 32 : 13312;
+    end
+    return total;
+  endfunction
+
+  function automatic void arm_watchdog(longint budget);
+    watchdog_cycles = cycle + budget + budget / 2 + 20000;
+  endfunction
+
+  // Runs
+  task automatic run_schedule(int order [$], int gap, int backlog);
+    longint budget;
+    budget = 0;
+    foreach (order[i]) begin
+      budget += decode_budget(order[i], 1) + 2000;
+    end
+    arm_watchdog(budget);
+    backlog_limit = backlog;
+    foreach (order[i]) begin
+      queue_estimate(order[i]);
+      expect_packet(order[i]);
+    end
+    foreach (order[i]) begin
+      note($sformatf("sending packet %0d (%0d bits)", order[i], packet_size[order[i]]));
+      send_packet(order[i], gap);
+    end
+    wait_decisions();
+    backlog_limit = 0;
+  endtask
+
+  task automatic run_stream(string name, int gap, int backlog);
+    int order [$];
+    load_case(name);
+    for (int p = 0; p < packet_size.size(); p++) begin
+      order.push_back(p);
+    end
+    run_schedule(order, gap, backlog);
+  endtask
+
+  task automatic test_workload();
+    run_stream("workload", 32, 0);
+    report_figure("cycles_per_bit", 1, 3, packet_size[1] + packet_size[2], 32.3);
+    check_counters(32'd0);
+  endtask
+
+  task automatic test_lengths();
+    run_stream("lengths", 8, 900);
+    check_counters(32'd0);
+  endtask
+
+  task automatic test_b2b512();
+    run_stream("b2b512", 42, 0);
+    report_figure("cycles_per_bit_512", 1, 3, packet_size[1] + packet_size[2], 0.0);
+    check_counters(32'd0);
+  endtask
+
+  task automatic test_clipped();
+    run_stream("clipped", 8, 900);
+    check_counters(32'd0);
+  endtask
+
+  function automatic int first_good();
+    for (int p = 0; p < packet_size.size(); p++) begin
+      if (estimate_good(p)) begin
+        return p;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic test_estimate_errors();
+    int order [$];
+    int bad;
+
+    // Send the case twice, shifted by one table pair the second time, so that
+    // bad estimates fall into both pairs and good tables follow them there
+    load_case("estimate_errors");
+    bad = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1 && packet_size.size() % 2 == 0) begin
+        order.push_back(first_good());
+      end
+      for (int p = 0; p < packet_size.size(); p++) begin
+        order.push_back(p);
+        bad += estimate_good(p) ? 0 : 1;
+      end
+    end
+    order.push_back(first_good());
+    arm_watchdog(decode_budget(0, packet_size.size()) * 3);
+
+    // Hold back a packet paired with a bad estimate until the next estimate
+    // has been taken and its table built in the other pair. est_ready cannot
+    // show the end of that build, because the bad estimate still holds its pair.
+    foreach (order[i]) begin
+      queue_estimate(order[i]);
+      expect_packet(order[i]);
+    end
+    foreach (order[i]) begin
+      if (!estimate_good(order[i]) && i + 1 < order.size()) begin
+        while (estimates_done < i + 2) begin
+          @(negedge clk);
+        end
+        while (cycle < build_start + 14000) begin
+          @(negedge clk);
+        end
+      end
+      note($sformatf("sending packet %0d (%0d bits)", order[i], packet_size[order[i]]));
+      send_packet(order[i], 32);
+    end
+    wait_decisions();
+    check_counters(STATUS_ESTIMATE_ERROR | STATUS_DRAINED);
+    expect_register(ADDR_ESTIMATE_ERROR_COUNT, bad, "ESTIMATE_ERROR_COUNT");
+    expect_register(ADDR_OVERFLOW_COUNT, 0, "OVERFLOW_COUNT");
+
+    // Clear the flags and the counter
+    ring_write(ADDR_STATUS, STATUS_DRAINED);
+    expect_register(ADDR_STATUS, STATUS_ESTIMATE_ERROR, "STATUS after clearing drained");
+    ring_write(ADDR_STATUS, STATUS_ESTIMATE_ERROR);
+    expect_register(ADDR_STATUS, 0, "STATUS after clearing estimate_error");
+    ring_write(ADDR_ESTIMATE_ERROR_COUNT, 32'h0000_0001);
+    expect_register(ADDR_ESTIMATE_ERROR_COUNT, 0, "ESTIMATE_ERROR_COUNT after a write");
+  endtask
+
+  task automatic test_overflow();
+    logic [31:0] status;
+    int position;
+    int packet;
+    bit found;
+    int closed_position;
+    int release_beats;
+    int stored;
+    longint first_table;
+
+    load_case("overflow");
+    arm_watchdog(120000);
+    dec_ready_hold = 1;
+    note("dec_ready held low");
+
+    // Fill the buffer, reading STATUS after each start word and each packet.
+    // Nothing is read from the buffer before the first table is built, so
+    // until then at most 1,022 slots can hold data.
+    position = 0;
+    found = 0;
+    closed_position = -1;
+    stored = 0;
+    first_table = 0;
+    while (!found && position < 4 * packet_size.size()) begin
+      packet = position % packet_size.size();
+      queue_estimate(packet);
+      send_words(packet, 0, 1, 8);
+      ring_read(ADDR_STATUS, status);
+      if (status[0]) begin
+        note($sformatf("position %0d (packet %0d) found the buffer full at its start", position,
+                       packet));
+        found = 1;
+        send_words(packet, 1, packet_size[packet] - 1, 8);
+      end else begin
+        send_words(packet, 1, packet_size[packet] - 1, 8);
+        ring_read(ADDR_STATUS, status);
+        if (status[0]) begin
+          note($sformatf("position %0d (packet %0d) overflowed inside the packet", position,
+                         packet));
+          found = 1;
+          closed_position = position;
+          expect_packet(packet, EXPECT_CLOSED);
+        end else begin
+          note($sformatf("position %0d (packet %0d) stored whole", position, packet));
+          expect_packet(packet);
+          stored += packet_size[packet];
+          if (first_table == 0 && estimates_done > 0) begin
+            first_table = build_start + 13312;
+          end
+          if (stored > 1022 && cycle < first_table) begin
+            fail($sformatf("%0d slots stored before the first table was built, more than 1,022",
+                           stored));
+          end
+        end
+      end
+      position++;
+    end
+    if (!found) begin
+      fail("the packet buffer never overflowed");
+    end
+    if (closed_position < 0) begin
+      note("the overflow met a packet start, so no packet was closed by it");
+    end
+
+    // The next packet must find the buffer full
+    packet = position % packet_size.size();
+    queue_estimate(packet);
+    send_packet(packet, 8);
+    note($sformatf("position %0d (packet %0d) sent into the full buffer", position, packet));
+    position++;
+    expect_register(ADDR_OVERFLOW_COUNT, 2, "OVERFLOW_COUNT");
+    check_counters(STATUS_OVERFLOW);
+
+    // Release and wait for space
+    release_beats = beats_received;
+    dec_ready_hold = 0;
+    note("dec_ready released");
+    while (beats_received - release_beats < 80 && expect_queue.size() > 0) begin
+      @(negedge clk);
+    end
+    for (int extra = 0; extra < 2; extra++) begin
+      packet = position % packet_size.size();
+      queue_estimate(packet);
+      expect_packet(packet);
+      note($sformatf("position %0d (packet %0d) sent after space returned", position, packet));
+      send_packet(packet, 8);
+      position++;
+    end
+    wait_decisions();
+    check_counters(STATUS_OVERFLOW);
+    expect_register(ADDR_OVERFLOW_COUNT, 2, "OVERFLOW_COUNT");
+    ring_write(ADDR_OVERFLOW_COUNT, 32'hFFFF_FFFF);
+    expect_register(ADDR_OVERFLOW_COUNT, 0, "OVERFLOW_COUNT after a write");
+    ring_write(ADDR_STATUS, STATUS_OVERFLOW);
+    expect_register(ADDR_STATUS, 0, "STATUS after clearing overflow");
+  endtask
+
+  task automatic test_holdoff();
+    load_case("b2b512");
+    arm_watchdog(decode_budget(0, 2) + 10000);
+    for (int p = 0; p < 2; p++) begin
+      queue_estimate(p);
+      expect_packet(p);
+    end
+    fork
+      begin
+        send_packet(0, 32);
+        send_packet(1, 32);
+      end
+    join_none
+    while (beats_received < 12) begin
+      @(negedge clk);
+    end
+    dec_ready_hold = 1;
+    note("dec_ready held low for 10000 cycles");
+    repeat (10000) @(negedge clk);
+    dec_ready_hold = 0;
+    note("dec_ready released");
+    wait_decisions();
+    check_counters(32'd0);
+  endtask
+
+  task automatic test_core_reset();
+    load_case("short");
+    arm_watchdog(5 * 16000);
+
+    // Reset after estimate beat 3 with a packet open
+    note("phase: core reset after estimate beat 3");
+    queue_estimate(0, 4);
+    send_words(0, 0, 10, 8);
+    wait_estimates();
+    repeat (5) @(negedge clk);
+    fork
+      expect_error_in_core_reset(60);
+    join_none
+    core_reset(150, 0);
+    expect_packet(0);
+    fork
+      expect_error_after_core_reset();
+    join_none
+    send_packet(0, 32, 1);
+    wait_decisions();
+    check_counters(32'd0);
+    expect_register(ADDR_ESTIMATE_ERROR_COUNT, 0, "ESTIMATE_ERROR_COUNT");
+
+    // Reset between an estimate and its packet
+    note("phase: core reset between an estimate and its packet");
+    queue_estimate(1);
+    wait_estimates();
+    repeat (100) @(negedge clk);
+    fork
+      expect_error_in_core_reset(60);
+    join_none
+    core_reset(150, 2);
+    expect_packet(2);
+    fork
+      expect_error_after_core_reset();
+    join_none
+    send_packet(2, 8, 1);
+
+    // Reset halfway through the packet, before its first beat. The table is
+    // built when est_ready rises again, and decoding starts then.
+    wait_estimates();
+    while (build_watch) begin
+      @(negedge clk);
+    end
+    repeat (packet_size[2] * 16) @(negedge clk);
+    if (beat_index != 0) begin
+      note("decisions left before the reset in mid-decode");
+    end
+    note("phase: core reset while the packet decodes");
+    core_reset(150, 1);
+    expect_packet(1);
+    fork
+      expect_error_after_core_reset();
+    join_none
+    dec_ready_period = 4;
+    send_packet(1, 32, 1);
+    while (beat_index < 4) begin
+      @(negedge clk);
+    end
+
+    // Reset while decisions leave
+    note("phase: core reset while decisions leave");
+    core_reset(150, 2);
+    dec_ready_period = 1;
+    expect_packet(2);
+    fork
+      expect_error_after_core_reset();
+    join_none
+    send_packet(2, 32, 1);
+    wait_decisions();
+    check_counters(32'd0);
+
+    // Core resets under a ring write, and one just after a read
+    reset_during_write(2.0);
+    reset_during_write(200.0);
+    reset_after_read();
+
+    // Test mode bypasses the reset synchronizer
+    note("phase: core reset in test mode");
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b0;
+    core_window = 1;
+    core_quiet = 1;
+    core_resets++;
+    repeat (2) @(negedge clk);
+    check_core_quiet("test mode");
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    if (est_ready !== 1'b1) begin
+      fail("est_ready not high two cycles after a core reset in test mode");
+    end
+    repeat (8) @(negedge clk);
+    test_mode = 1'b0;
+    core_quiet = 0;
+    drop_expectations();
+    fork
+      close_core_window(core_resets);
+    join_none
+    repeat (20) @(posedge ring_clk);
+    check_counters(32'd0);
+  endtask
+
+  // Reset the core while the handshake of a finished read returns to idle
+  task automatic reset_after_read();
+    logic [47:0] reply;
+    note("phase: core reset right after a ring read");
+    ring_access(OP_READ, ADDR_ID, 32'd0, reply);
+    if (reply !== ring_word(OP_READ_RESPONSE, 5'd0, ADDR_ID, ID_VALUE)) begin
+      fail($sformatf("read of ID answered with %s", word_text(reply)));
+    end
+    core_window = 1;
+    core_quiet = 1;
+    core_resets++;
+    rst_n = 1'b0;
+    #200.0;
+    rst_n = 1'b1;
+    fork
+      close_core_window(core_resets);
+    join_none
+    repeat (8) @(negedge clk);
+    core_quiet = 0;
+    drop_expectations();
+    repeat (20) @(posedge ring_clk);
+    expect_register(ADDR_ID, ID_VALUE, "ID after the reset");
+    expect_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL after the reset");
+  endtask
+
+  // Hold rst_n low for low_ns from 1 ns after the node takes a write of
+  // CONTROL. The write must be refused and must not take effect.
+  task automatic reset_during_write(real low_ns);
+    logic [47:0] request;
+    slot_result_t result;
+    logic [47:0] reply;
+    bit answered;
+
+    note($sformatf("phase: %0.1f ns core reset during a ring write", low_ns));
+    request = ring_word(OP_WRITE, 5'd0, ADDR_CONTROL, 32'd5);
+    ring_queue.push_back(request);
+    do begin
+      @(posedge ring_clk);
+    end while (!(ring_in_valid === 1'b1 && ring_in_data === request));
+    #1.0;
+    core_window = 1;
+    core_quiet = 1;
+    core_resets++;
+    note($sformatf("write of 5 to CONTROL taken at %0.3f ns, rst_n low from %0.3f to %0.3f ns",
+                   $realtime - 1.0, $realtime, $realtime + low_ns));
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+    fork
+      close_core_window(core_resets);
+    join_none
+    while (slot_results.size() == 0) begin
+      @(posedge ring_clk);
+    end
+    result = slot_results.pop_front();
+    reply = result.word;
+    if (result.outcome == SLOT_STARTED) begin
+      ring_wait_response(reply, answered);
+    end
+    if (reply !== slot_answer(OP_ERROR, reply)) begin
+      fail($sformatf("write broken off by the core reset answered with %s", word_text(reply)));
+    end else begin
+      note($sformatf("write broken off by the core reset answered with an error at %0.3f ns",
+                     $realtime));
+    end
+    repeat (8) @(negedge clk);
+    core_quiet = 0;
+    drop_expectations();
+    repeat (20) @(posedge ring_clk);
+    expect_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL after the reset");
+    expect_register(ADDR_ID, ID_VALUE, "ID after the reset");
+    check_counters(32'd0);
+  endtask
+
+  task automatic test_ring();
+    logic [47:0] reply;
+    slot_result_t first;
+    slot_result_t second;
+    logic [31:0] status;
+    longint burst_end;
+    bit answered;
+    int passed;
+    int count;
+
+    load_case("short");
+    arm_watchdog(60000);
+
+    // Registers
+    note("phase: registers");
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL");
+    ring_write(ADDR_CONTROL, 32'hFFFF_FFF3);
+    expect_register(ADDR_CONTROL, 32'h0000_0003, "CONTROL after writing FFFFFFF3");
+    ring_write(ADDR_CONTROL, CONTROL_RESET);
+    expect_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL restored");
+    expect_register(ADDR_STATUS, 0, "STATUS");
+    expect_register(ADDR_OVERFLOW_COUNT, 0, "OVERFLOW_COUNT");
+    expect_register(ADDR_ESTIMATE_ERROR_COUNT, 0, "ESTIMATE_ERROR_COUNT");
+    expect_register(ADDR_PACKET_COUNT, 0, "PACKET_COUNT");
+
+    // Refused accesses
+    note("phase: refused accesses");
+    expect_error(OP_WRITE, ADDR_ID, 32'h1234_5678, "write to ID");
+    expect_register(ADDR_ID, ID_VALUE, "ID after the write");
+    expect_error(OP_READ, 8'h06, 32'd0, "read of address 06");
+    expect_error(OP_READ, 8'hFF, 32'd0, "read of address FF");
+    expect_error(OP_WRITE, 8'h40, 32'd1, "write to address 40");
+    expect_error(3'd2, ADDR_CONTROL, 32'd1, "op 2 on CONTROL");
+    expect_error(3'd3, ADDR_CONTROL, 32'd2, "op 3 on CONTROL");
+    expect_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL after unknown ops");
+
+    // Words for other nodes
+    note("phase: words for other nodes");
+    passed = ring_passed;
+    count = 0;
+    for (int hop = 1; hop < 32; hop++) begin
+      ring_queue.push_back(ring_word(3'(hop % 4), 5'(hop), 8'(hop * 7), 32'hA5A5_0000 + hop));
+      count++;
+    end
+    for (int op = 4; op < 8; op++) begin
+      for (int hop = 0; hop < 32; hop += 9) begin
+        ring_queue.push_back(ring_word(3'(op), 5'(hop), 8'(op * 16 + hop), 32'h5A5A_0000 + hop));
+        count++;
+      end
+    end
+    while (ring_queue.size() > 0) begin
+      @(posedge ring_clk);
+    end
+    repeat (3) @(posedge ring_clk);
+    if (ring_passed - passed != count) begin
+      fail($sformatf("%0d of %0d words for other nodes passed", ring_passed - passed, count));
+    end else begin
+      note($sformatf("%0d words for other nodes passed", count));
+    end
+
+    // A response waits for an empty slot
+    note("phase: response behind a full ring");
+    ring_start(ring_word(OP_READ, 5'd0, ADDR_ID, 32'd0), first);
+    for (int i = 0; i < 40; i++) begin
+      ring_queue.push_back(ring_word(OP_READ_RESPONSE, 5'd3, 8'(i), 32'(i)));
+    end
+    while (ring_queue.size() > 0) begin
+      @(posedge ring_clk);
+    end
+    if (ring_responses.size() != 0) begin
+      fail("response appeared while every input slot was full");
+    end
+    burst_end = ring_cycle;
+    ring_wait_response(reply, answered);
+    if (!answered || reply !== ring_word(OP_READ_RESPONSE, 5'd0, ADDR_ID, ID_VALUE)) begin
+      fail($sformatf("delayed read of ID answered with %s", word_text(reply)));
+    end else if (ring_cycle - burst_end > 2) begin
+      fail($sformatf("delayed read of ID answered %0d ring cycles after the burst",
+                     ring_cycle - burst_end));
+    end else begin
+      note("delayed read of ID answered in the first empty slot");
+    end
+
+    // Back-to-back requests for this node
+    note("phase: back-to-back requests");
+    ring_queue.push_back(ring_word(OP_READ, 5'd0, ADDR_ID, 32'd0));
+    ring_queue.push_back(ring_word(OP_READ, 5'd0, ADDR_CONTROL, 32'd0));
+    while (slot_results.size() < 2) begin
+      @(posedge ring_clk);
+    end
+    first = slot_results.pop_front();
+    second = slot_results.pop_front();
+    if (first.outcome != SLOT_STARTED || second.outcome != SLOT_BUSY) begin
+      fail($sformatf("back-to-back requests gave outcomes %0d and %0d", first.outcome,
+                     second.outcome));
+    end
+    ring_wait_response(reply, answered);
+    if (reply !== ring_word(OP_READ_RESPONSE, 5'd0, ADDR_ID, ID_VALUE)) begin
+      fail($sformatf("first of two requests answered with %s", word_text(reply)));
+    end else begin
+      note("second request got busy, first answered");
+    end
+    ring_queue.push_back(ring_word(OP_WRITE, 5'd0, ADDR_CONTROL, 32'd4));
+    ring_queue.push_back(ring_word(OP_READ, 5'd1, ADDR_STATUS, 32'd0));
+    ring_queue.push_back(ring_word(OP_WRITE, 5'd0, ADDR_CONTROL, 32'd2));
+    while (slot_results.size() < 2) begin
+      @(posedge ring_clk);
+    end
+    first = slot_results.pop_front();
+    second = slot_results.pop_front();
+    if (first.outcome != SLOT_STARTED || second.outcome != SLOT_BUSY) begin
+      fail($sformatf("write behind a pending write gave outcomes %0d and %0d", first.outcome,
+                     second.outcome));
+    end
+    ring_wait_response(reply, answered);
+    expect_register(ADDR_CONTROL, 32'd4, "CONTROL after a refused second write");
+    ring_write(ADDR_CONTROL, CONTROL_RESET);
+
+    // Set every STATUS flag but overflow with two bad estimates and a framing error
+    note("phase: STATUS and counters");
+    estimate_size[0] = 1;
+    estimate_beats[estimate_first[0]][40] = 1'b1;
+    queue_estimate(0);
+    estimate_size[1] = 3;
+    estimate_beats[estimate_first[1] + 2][40] = 1'b1;
+    queue_estimate(1);
+    sample_words[packet_first[0] + 1] = sample_words[packet_first[0]] | 26'h300_0000;
+    send_words(0, 0, 2, 8);
+    wait_estimates();
+    count = 0;
+    do begin
+      repeat (200) @(negedge clk);
+      ring_read(ADDR_STATUS, status);
+      count++;
+    end while (status != 32'hE && count < 50);
+    expect_register(ADDR_STATUS, STATUS_ESTIMATE_ERROR | STATUS_DRAINED | STATUS_FRAMING, "STATUS");
+    expect_register(ADDR_ESTIMATE_ERROR_COUNT, 2, "ESTIMATE_ERROR_COUNT");
+    ring_write(ADDR_STATUS, 32'd0);
+    expect_register(ADDR_STATUS, 32'hE, "STATUS after writing 0");
+    ring_write(ADDR_STATUS, STATUS_FRAMING);
+    expect_register(ADDR_STATUS, 32'h6, "STATUS after clearing framing");
+    ring_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after writing FFFFFFFF");
+    expect_register(ADDR_ESTIMATE_ERROR_COUNT, 2, "ESTIMATE_ERROR_COUNT again");
+    ring_write(ADDR_ESTIMATE_ERROR_COUNT, 32'h0000_1234);
+    expect_register(ADDR_ESTIMATE_ERROR_COUNT, 0, "ESTIMATE_ERROR_COUNT after a write");
+    ring_write(ADDR_PACKET_COUNT, 32'd0);
+    check_counters(32'd0);
+    expect_register(ADDR_OVERFLOW_COUNT, 0, "OVERFLOW_COUNT");
+  endtask
+
+  // Start an access, then reset the ring under it
+  task automatic ring_reset_in_flight(string when);
+    slot_result_t result;
+    logic [47:0] reply;
+    bit answered;
+    int done;
+
+    // Assert the ring reset in the cycle after the node takes the read
+    done = ring_resets_done;
+    ring_reset_on_start = 6;
+    ring_queue.push_back(ring_word(OP_READ, 5'd0, ADDR_ID, 32'd0));
+    ring_queue.push_back(ring_word(OP_READ, 5'd0, ADDR_PACKET_COUNT, 32'd0));
+    while (slot_results.size() == 0) begin
+      @(posedge ring_clk);
+    end
+    result = slot_results.pop_front();
+    if (result.outcome != SLOT_STARTED) begin
+      fail($sformatf("access before the ring reset was not taken: %s", word_text(result.word)));
+    end
+    note($sformatf("ring reset with a read of ID in flight, %s", when));
+    while (ring_resets_done == done) begin
+      @(posedge ring_clk);
+    end
+    if (ring_responses.size() > 0) begin
+      reply = ring_responses.pop_front();
+      note($sformatf("access answered before the ring reset acted: %s", word_text(reply)));
+    end else begin
+      note("access in flight dropped by the ring reset");
+    end
+
+    // The request queued during the reset goes out in the first cycle after it
+    while (slot_results.size() == 0) begin
+      @(posedge ring_clk);
+    end
+    result = slot_results.pop_front();
+    if (result.outcome != SLOT_STARTED) begin
+      fail($sformatf("first request after the ring reset refused: %s", word_text(result.word)));
+      return;
+    end
+    ring_wait_response(reply, answered);
+    if (!answered || reply !== ring_word(OP_READ_RESPONSE, 5'd0, ADDR_PACKET_COUNT,
+                                         lasts_since_clear)) begin
+      fail($sformatf("first read after the ring reset answered with %s, expected PACKET_COUNT %0d",
+                     word_text(reply), lasts_since_clear));
+    end else begin
+      note($sformatf("first read after the ring reset: PACKET_COUNT = %0d", lasts_since_clear));
+    end
+  endtask
+
+  task automatic test_ring_reset();
+    load_case("short");
+    arm_watchdog(decode_budget(0, 3) + 20000);
+    for (int p = 0; p < 3; p++) begin
+      queue_estimate(p);
+      expect_packet(p);
+    end
+    fork
+      for (int p = 0; p < 3; p++) begin
+        send_packet(p, 32);
+      end
+    join_none
+
+    // Two accesses, then a reset with a third in flight
+    ring_write(ADDR_CONTROL, 32'd5);
+    ring_write(ADDR_PACKET_COUNT, 32'd0);
+    while (packets_done < 1) begin
+      @(negedge clk);
+    end
+    ring_reset_in_flight("after an even number of accesses");
+    expect_register(ADDR_CONTROL, 32'd5, "CONTROL after the ring reset");
+
+    // Three accesses, then a reset with a fourth in flight
+    ring_write(ADDR_PACKET_COUNT, 32'd0);
+    while (packets_done < 2) begin
+      @(negedge clk);
+    end
+    ring_reset_in_flight("after an odd number of accesses");
+    expect_register(ADDR_CONTROL, 32'd5, "CONTROL after the second ring reset");
+    expect_register(ADDR_OVERFLOW_COUNT, 0, "OVERFLOW_COUNT");
+    expect_register(ADDR_ESTIMATE_ERROR_COUNT, 0, "ESTIMATE_ERROR_COUNT");
+    wait_decisions();
+    check_counters(32'd0);
+  endtask
+
+  task automatic test_metric_shift();
+    logic [31:0] shift [3];
+    load_case("short");
+    arm_watchdog(decode_budget(0, 3) + 20000);
+    shift[0] = 2;
+    shift[1] = 7;
+    shift[2] = 0;
+    for (int p = 0; p < 3; p++) begin
+      ring_write(ADDR_CONTROL, shift[p]);
+      expect_register(ADDR_CONTROL, shift[p], "CONTROL");
+      queue_estimate(p);
+      expect_packet(p);
+      send_packet(p, 32);
+      wait_decisions();
+    end
+    check_counters(32'd0);
+  endtask
+
+  task automatic test_gaps();
+    int gap;
+    load_case("lengths");
+    arm_watchdog(decode_budget(0, packet_size.size()) + packet_size.size() * 4000);
+    backlog_limit = 900;
+    dec_ready_random = 1;
+    for (int p = 0; p < packet_size.size(); p++) begin
+      queue_estimate(p);
+      expect_packet(p);
+    end
+    for (int p = 0; p < packet_size.size(); p++) begin
+      note($sformatf("sending packet %0d (%0d bits) with random gaps", p, packet_size[p]));
+      for (int w = 0; w < packet_size[p]; w++) begin
+        gap = 8 + next_random() % 49;
+        send_words(p, w, 1, gap);
+      end
+    end
+    wait_decisions();
+    dec_ready_random = 0;
+    backlog_limit = 0;
+    check_counters(32'd0);
+  endtask
+
+  // Main sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    $display("mlsd_tb: test %s, clk period %0.3f ns", test_name, period_ns);
+
+    // Both resets from time zero
+    repeat (5) @(negedge clk);
+    judge_outputs = 1;
+    repeat (11) @(negedge clk);
+    while (ring_state != RING_RUN) begin
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    repeat (6) @(negedge clk);
+    if (est_ready !== 1'b1) begin
+      fail("est_ready not high after the first reset");
+    end
+    checking = 1;
+    note("out of reset");
+
+    // Let the ring node see the core out of reset
+    repeat (12) @(posedge ring_clk);
+    core_window = 0;
+
+    case (test_name)
+      "workload": test_workload();
+      "lengths": test_lengths();
+      "b2b512": test_b2b512();
+      "clipped": test_clipped();
+      "estimate_errors": test_estimate_errors();
+      "overflow": test_overflow();
+      "holdoff": test_holdoff();
+      "core_reset": test_core_reset();
+      "ring": test_ring();
+      "ring_reset": test_ring_reset();
+      "metric_shift": test_metric_shift();
+      "gaps": test_gaps();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Nothing may follow the last expected beat
+    repeat (300) @(negedge clk);
+    if (expect_queue.size() > 0) begin
+      fail($sformatf("%0d packets still expected", expect_queue.size()));
+    end
+    note($sformatf("%0d beats, %0d packets, %0d errors", beats_received, packets_done, errors));
+    if (errors > 0) begin
+      $display("BENCH FAIL");
+      $error("%0d errors", errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
