@@ -172,15 +172,16 @@ set location(survivor) [list $survivor_x 0]
 set stacked_on {packet_north packet_south A0 A1 B0 B1}
 
 # Place the macros on the pin tracks
-# Start each upper macro one M4 track above the one below it, so that the
-# snap to the pin tracks can never pull it into an overlap.
+# Start each upper macro two M4 tracks above the one below it. One track
+# left the stacked packet-buffer SRAMs 0.048 um apart, below the 0.072 um
+# that M4 wide-metal spacing needs between their obstructions.
 set track_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
 set def_orient {N R0 FN MY S R180 FS MX}
 foreach role $roles {
     if {[dict exists $stacked_on $role]} {
         set below [$macro_inst([dict get $stacked_on $role]) getBBox]
         set x [expr {double([$below xMin]) / $dbu}]
-        set y [expr {double([$below yMax]) / $dbu + $track_pitch}]
+        set y [expr {double([$below yMax]) / $dbu + 2 * $track_pitch}]
     } else {
         lassign $location($role) x y
         if {$role ne "survivor"} {

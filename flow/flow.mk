@@ -83,26 +83,16 @@ check-floorplan: $(BUILD)/4_place.odb
 ROUTE_THREADS ?= 8
 KLAYOUT := klayout
 OPENROAD := openroad
-CORNERS := SS TT FF
-KLAYOUT_VERSION := $(shell $(KLAYOUT) -v 2>/dev/null)
-OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
+VIEW_CORNERS := SS TT FF
+KLAYOUT_VERSION = $(shell $(KLAYOUT) -v 2>/dev/null)
+OPENROAD_VERSION = $(shell $(OPENROAD) -version 2>/dev/null)
 FLOW_HOME ?= /opt/orfs/flow
 CELL_GDS = $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 .PHONY: cts route eco finish views
 
-# Clock arrivals at every corner, into reports/STAGE_clocks_CORNER.txt
-define clock_reports
-	@for corner in $(CORNERS); do \
-		LAYOUT=$(1) CORNER=$$corner REPORT=$(BUILD)/reports/$(2)_clocks_$$corner.txt \
-			$(PNR) flow/clocks.tcl > $(LOGS)/$(2)_clocks_$$corner.log 2>&1 \
-			|| { tail -20 $(LOGS)/$(2)_clocks_$$corner.log; exit 1; }; \
-		grep '^clocks:' $(LOGS)/$(2)_clocks_$$corner.log; \
-	done
-endef
-
 # Clock tree and repair at SS and FF
-CTS_INPUTS = flow/cts.tcl flow/clocks.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+CTS_INPUTS = flow/cts.tcl flow/modes.tcl $(FLOW_COMMON) $(FLOW_SDC) \
 	$(BUILD)/4_place.odb $(wildcard tools/hooks/cts.tcl)
 
 $(BUILD)/5_cts.hash: FORCE $(BUILD)/4_place.odb
@@ -115,12 +105,11 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.hash
 	BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 \
 		|| { tail -20 $(LOGS)/5_cts.log; exit 1; }
 	@grep -E '^cts:' $(LOGS)/5_cts.log
-	$(call clock_reports,$@,5_cts)
 
 cts: $(BUILD)/5_cts.odb
 
 # Global and detailed routing
-ROUTE_INPUTS = flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+ROUTE_INPUTS = flow/route.tcl flow/modes.tcl $(FLOW_COMMON) $(FLOW_SDC) \
 	$(BUILD)/5_cts.odb $(wildcard tools/hooks/route.tcl)
 
 $(BUILD)/6_route.hash: FORCE $(BUILD)/5_cts.odb
@@ -137,7 +126,7 @@ $(BUILD)/6_route.odb $(BUILD)/6_route.def &: $(BUILD)/6_route.hash
 route: $(BUILD)/6_route.odb
 
 # Timing ECO on the routed layout
-ECO_INPUTS = flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+ECO_INPUTS = flow/eco.tcl flow/modes.tcl $(FLOW_COMMON) $(FLOW_SDC) \
 	$(BUILD)/6_route.odb $(wildcard tools/hooks/eco.tcl)
 
 $(BUILD)/7_eco.hash: FORCE $(BUILD)/6_route.odb
@@ -154,7 +143,7 @@ $(BUILD)/7_eco.odb $(BUILD)/7_eco.def &: $(BUILD)/7_eco.hash
 eco: $(BUILD)/7_eco.odb
 
 # Fill, checks, GDS and picture
-FINISH_INPUTS = flow/finish.tcl flow/clocks.tcl flow/picture.tcl flow/klayout/def2gds.py \
+FINISH_INPUTS = flow/finish.tcl flow/picture.tcl flow/klayout/def2gds.py \
 	$(FLOW_COMMON) $(FLOW_SDC) $(STACK)/asap7_7m.lyt $(STACK)/asap7_7m.lyp \
 	$(BUILD)/7_eco.odb $(wildcard tools/hooks/finish.tcl)
 FINAL := $(BUILD)/8_final.odb $(BUILD)/8_final.def $(BUILD)/8_final.v $(BUILD)/8_final.gds
@@ -169,7 +158,6 @@ $(FINAL) &: $(BUILD)/8_final.hash
 	BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) flow/finish.tcl > $(LOGS)/8_final.log 2>&1 \
 		|| { tail -20 $(LOGS)/8_final.log; exit 1; }
 	@grep -E '^finish:' $(LOGS)/8_final.log
-	$(call clock_reports,$(BUILD)/8_final.odb,8_final)
 	@echo "gds: $(LOGS)/8_gds.log"
 	$(KLAYOUT) -zz -r flow/klayout/def2gds.py -rd def_file=$(BUILD)/8_final.def \
 		-rd out_file=$(BUILD)/8_final.gds -rd lyt_file=$(STACK)/asap7_7m.lyt -rd top=mlsd \
@@ -189,7 +177,7 @@ VIEWS_INPUTS = flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(BUILD)/8_final.odb $(
 	$(wildcard tools/hooks/views.tcl)
 VIEW_FILES := $(VIEWS_DIR)/mlsd.lef $(VIEWS_DIR)/mlsd.v $(VIEWS_DIR)/mlsd.pins \
 	$(foreach mode,func shift,$(VIEWS_DIR)/mlsd_$(mode).sdc) \
-	$(foreach corner,$(CORNERS),$(VIEWS_DIR)/mlsd_$(corner).lib $(VIEWS_DIR)/mlsd_$(corner).spef)
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mlsd_$(corner).lib $(VIEWS_DIR)/mlsd_$(corner).spef)
 
 $(BUILD)/views.hash: FORCE $(BUILD)/8_final.odb
 	$(call update_stamp,$@,$(call content_hash,$(VIEWS_INPUTS),$(PNR_TOOL)) threads $(THREADS))
@@ -197,7 +185,7 @@ $(BUILD)/views.hash: FORCE $(BUILD)/8_final.odb
 $(VIEW_FILES) &: $(BUILD)/views.hash
 	@mkdir -p $(LOGS) $(VIEWS_DIR)
 	@rm -f $(VIEW_FILES)
-	@set -e; for view in layout mode:func mode:shift $(addprefix corner:,$(CORNERS)); do \
+	@set -e; for view in layout mode:func mode:shift $(addprefix corner:,$(VIEW_CORNERS)); do \
 		kind=$${view%%:*}; value=$${view#*:}; log=$(LOGS)/views_$${view/:/_}.log; \
 		echo "views: $$log"; \
 		BUILD=$(BUILD) THREADS=$(THREADS) VIEW=$$kind MODE=$$value CORNER=$$value \

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/mlsd/1_synth.v"
-def = "build/mlsd/4_place.def"
+def = "build/mlsd/8_final.def"
+gds = "build/mlsd/8_final.gds"
 
 # Seven-layer technology derived by the stack script, then the cells
 [platform]

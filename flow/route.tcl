@@ -1,0 +1,145 @@
+# mlsd routing
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/platform.tcl
+source $flow_dir/modes.tcl
+
+set build $platform(root)/build/mlsd
+if {[info exists ::env(BUILD)]} {
+    set build [file normalize $::env(BUILD)]
+}
+if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+}
+set reports $build/reports
+file mkdir $reports
+
+# Read the clock tree in both modes at the slow and fast corners
+platform_read_lefs
+read_corner_libs {SS FF}
+read_db $build/5_cts.odb
+source $platform(rc_tcl)
+set_dont_use $platform(dont_use)
+set_wire_rc -clock -layer M5
+define_mode_scenes {SS FF}
+
+set hook $platform(root)/tools/hooks/route.tcl
+if {[file exists $hook]} {
+    source $hook
+}
+
+set block [ord::get_db_block]
+
+# Routing layers
+# Signals start on M2, because M1 carries the cell pins and the rails. Clock
+# nets start on M4, the SRAM clock pin layer, and are estimated on M5.
+set_routing_layers -signal $platform(min_routing_layer)-$platform(max_routing_layer) \
+    -clock $platform(min_clock_routing_layer)-$platform(max_routing_layer)
+
+# Capacity adjustments
+# All west-east traffic passes the reference columns in the bands below and
+# above them, where 0.25 on every layer left horizontal gcell edges over
+# capacity, mostly on M4. The horizontal layers therefore keep less in hand
+# (M4 0.15, and M6 0.10 because its straps already take 7% of its tracks).
+# M2, where the pins are reached, and the vertical layers stay near the
+# kit's 0.25.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.20
+
+# Route globally and stop on overflow
+# The router passes gcell edges over their adjusted capacity while free
+# tracks remain, so every edge in its congestion report counts here.
+proc congested_edges {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set count [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+set congestion_report $reports/6_congestion.rpt
+file delete -force $congestion_report
+tee -file $reports/6_groute.log {global_route -congestion_report_file $congestion_report -verbose}
+set overflow [congested_edges $congestion_report]
+if {$overflow > 0} {
+    error "route: global route overflows on $overflow gcell edges, see $congestion_report"
+}
+puts "route: global route without overflow"
+
+# Time the global routes
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -sort_by_slack \
+    -fields {slew capacitance fanout} -digits 1 > $reports/6_groute_setup_before_repair.rpt
+puts [format "route: at global route, worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+# Repair on the global routes
+repair_design
+repair_timing -setup -setup_margin 10
+unset_dont_use $platform(hold_cells)
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set_dont_use $platform(hold_cells)
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Route the repaired netlist globally again
+# A whole new route is taken in place of an incremental one, which left
+# single edges over capacity near the repaired cells.
+file delete -force $congestion_report
+tee -append -file $reports/6_groute.log {global_route -congestion_report_file $congestion_report -verbose}
+set overflow [congested_edges $congestion_report]
+if {$overflow > 0} {
+    error "route: global route after repair overflows on $overflow gcell edges, see $congestion_report"
+}
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -sort_by_slack \
+    -fields {slew capacitance fanout} -digits 1 > $reports/6_groute_setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack \
+    -fields {slew capacitance fanout} -digits 1 > $reports/6_groute_hold.rpt
+puts [format "route: after repair, worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+# Stop before detailed routing if setup misses by more than 50 ps (4% of
+# the period) at global route, because the ECO after routing mends small
+# misses only.
+set setup_floor -50.0
+if {[worst_slack -max] < $setup_floor} {
+    error [format "route: setup misses by %.1f ps at global route, see %s" \
+        [expr {-[worst_slack -max]}] $reports/6_groute_setup.rpt]
+}
+
+# Route in detail
+# Detailed routing takes most of the run, so it gets its own pinned thread
+# count.
+if {[info exists ::env(ROUTE_THREADS)]} {
+    set_thread_count $::env(ROUTE_THREADS)
+}
+set drc_report $reports/6_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+}
+
+# Count the router markers
+set markers 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+puts "route: $markers router markers left, listed in $drc_report"
+
+# Check the antennas
+set antennas [check_antennas -report_file $reports/6_antenna.rpt]
+puts "route: $antennas antenna violations"
+
+write_db $build/6_route.odb
+write_def $build/6_route.def
