@@ -20,8 +20,15 @@ define update_stamp
 	@echo '$(2)' | cmp -s - $(1) || { echo '$(2)' > $(1); echo "stamp: $(notdir $(1)) changed"; }
 endef
 
-.PHONY: FORCE synth equiv equiv-synth
+.PHONY: FORCE synth equiv equiv-synth check-tools
 FORCE:
+
+# Check that every tool of the flow is installed
+check-tools:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool >/dev/null || { echo "check-tools: $$tool is missing"; exit 1; }; \
+		echo "check-tools: $$tool $$($$tool --version 2>&1 | head -1)"; \
+	done
 
 # Synthesis
 RTL ?= $(sort $(wildcard rtl/*.sv))
