@@ -53,6 +53,8 @@
       "tb/macros/fakeram7_64x256.sv",
       "tb/macros/fakeram_256x128.sv",
       "tb/macros/ICGx1_ASAP7_75t_R.sv",
+      "tb/macros/AO22x1_ASAP7_75t_R.sv",
+      "tb/macros/INVx1_ASAP7_75t_R.sv",
       "tb/mlsd_tb_pkg.sv",
       "tb/mlsd_tb.sv"
     ],

@@ -9,6 +9,7 @@ module reset_sync #(
 );
 
   logic [STAGES-1:0] stage;
+  logic              mission_mode;
 
   // Shift the raw reset through plain flops, so that assertion and
   // release both reach the domain on a clock edge.
@@ -17,6 +18,20 @@ module reset_sync #(
   end
 
   // Bypass in test mode
-  assign rst_n_out = test_mode ? rst_n_in : stage[STAGES-1];
+  // The select is built from cells, because a mapped multiplexer kept a
+  // consensus term through which the raw reset reached the whole domain
+  // in mission mode.
+  INVx1_ASAP7_75t_R mode_invert (
+    .A(test_mode),
+    .Y(mission_mode)
+  );
+
+  AO22x1_ASAP7_75t_R bypass_select (
+    .A1(test_mode),
+    .A2(rst_n_in),
+    .B1(mission_mode),
+    .B2(stage[STAGES-1]),
+    .Y (rst_n_out)
+  );
 
 endmodule

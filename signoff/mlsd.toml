@@ -41,3 +41,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Clock-domain crossings of the register ring, in mission mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_node.ring_request", "ring_node.ring_reset_flag"]
+modes = ["func"]
+stages = 3
+reason = "the ring request and the ring reset flag enter clk through three-stage sync_bit chains in the register file"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["register_file.core_acknowledge", "register_file.core_reset_flag"]
+modes = ["func"]
+stages = 2
+reason = "the core acknowledge and the stretched core reset flag enter ring_clk through two-stage sync_bit chains in the ring node"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_node.ring_operation", "ring_node.ring_address", "ring_node.ring_write_data"]
+modes = ["func"]
+reason = "held request data, read in clk only after the synchronized request has risen and while it stays high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["register_file.core_read_data", "register_file.core_response_error"]
+modes = ["func"]
+reason = "held response, taken in ring_clk only after the synchronized acknowledge has risen"
+
+# Resets in mission mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each raw reset reaches only its reset synchronizer, which synchronizes assertion and release"
+
+# Shift mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "smp_valid", "smp_sop", "smp_eop", "smp_data", "est_valid", "est_last", "est_data", "dec_ready", "ring_node.ring_request", "ring_node.ring_reset_flag", "ring_node.ring_operation", "ring_node.ring_address", "ring_node.ring_write_data", "register_file.core_acknowledge", "register_file.core_reset_flag", "register_file.core_read_data", "register_file.core_response_error"]
+modes = ["shift"]
+reason = "in shift mode the tester holds the mission inputs, drives reset through the bypass of the reset synchronizers, and clocks both domains from one 10 ns source, so no data crosses while the chains shift"

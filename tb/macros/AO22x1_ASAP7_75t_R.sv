@@ -1,0 +1,18 @@
+// AND-OR model
+module AO22x1_ASAP7_75t_R (
+  Y,
+  A1,
+  A2,
+  B1,
+  B2
+);
+
+  output logic Y;
+  input  logic A1;
+  input  logic A2;
+  input  logic B1;
+  input  logic B2;
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
