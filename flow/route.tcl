@@ -52,21 +52,31 @@ set_global_routing_layer_adjustment M7 0.20
 
 # Route globally and stop on overflow
 # The router passes gcell edges over their adjusted capacity while free
-# tracks remain, so every edge in its congestion report counts here.
-proc congested_edges {report} {
-    if {![file exists $report]} {
-        return 0
+# tracks remain, so every edge in its congestion report counts here, on top
+# of the total of its final congestion table. The report file is written only
+# when an edge is congested, so the table in the log must be there instead.
+proc congested_edges {report log} {
+    set count 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        set count [regexp -all -line {^violation type} [read $channel]]
+        close $channel
     }
-    set channel [open $report]
-    set count [regexp -all -line {^violation type} [read $channel]]
+    set channel [open $log]
+    set text [read $channel]
     close $channel
-    return $count
+    set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text]
+    if {[llength $totals] == 0} {
+        error "route: no final congestion table in $log"
+    }
+    set overflow [lindex $totals end]
+    return [expr {$count + $overflow}]
 }
 
 set congestion_report $reports/6_congestion.rpt
 file delete -force $congestion_report
-tee -file $reports/6_groute.log {global_route -congestion_report_file $congestion_report -verbose}
-set overflow [congested_edges $congestion_report]
+tee -file $reports/6_groute.log [list global_route -congestion_report_file $congestion_report -verbose]
+set overflow [congested_edges $congestion_report $reports/6_groute.log]
 if {$overflow > 0} {
     error "route: global route overflows on $overflow gcell edges, see $congestion_report"
 }
@@ -93,8 +103,8 @@ global_connect
 # A whole new route is taken in place of an incremental one, which left
 # single edges over capacity near the repaired cells.
 file delete -force $congestion_report
-tee -append -file $reports/6_groute.log {global_route -congestion_report_file $congestion_report -verbose}
-set overflow [congested_edges $congestion_report]
+tee -file $reports/6_groute_repaired.log [list global_route -congestion_report_file $congestion_report -verbose]
+set overflow [congested_edges $congestion_report $reports/6_groute_repaired.log]
 if {$overflow > 0} {
     error "route: global route after repair overflows on $overflow gcell edges, see $congestion_report"
 }
