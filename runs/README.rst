@@ -44,3 +44,58 @@ column names.
      - 43,083
      - 6,126
      - ``r02_first_placement.rst``
+   * - r03
+     - 3b8c187
+     - GDS and views (0.25 adjustment)
+     - 0 (+78.1 worst)
+     - 0
+     - +9.4
+     - 19 edges, accepted
+     - 2
+     - 44,098 with taps
+     - not recorded
+     - ``r03_global_route.rst``
+   * - r04 run 1
+     - 3b8c187
+     - views
+     - 0 (+118.5 worst)
+     - 0
+     - +8.8
+     - 0
+     - 2
+     - 40,494
+     - 6,150
+     - ``r04_shift_hold.rst``
+   * - r04 run 2
+     - 864cb38
+     - views
+     - 0 (+29.9 worst)
+     - 0
+     - +10.1
+     - 0
+     - 2
+     - 37,174
+     - 5,570
+     - ``r04_shift_hold.rst``
+   * - r04 run 3
+     - 864cb38
+     - views
+     - 0 (+59.2 worst)
+     - 0
+     - +10.0
+     - 0
+     - 2
+     - 37,265
+     - 5,576
+     - ``r04_shift_hold.rst``
+   * - r05
+     - de410d4
+     - views
+     - 0 (+36.0 worst)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 37,404
+     - 5,589
+     - ``r05_sram_gap.rst``
