@@ -72,9 +72,10 @@ first word (``smp_sop``) that finds the buffer full          dropped with the re
 =========================================================== ====================================================================
 
 A closed (truncated) packet is decoded up to its last stored word and ends
-with ``dec_last`` as usual. Up to 15 empty packets can wait for space in a full
-buffer. A sixteenth is counted but lost from the packet order, so later
-packets pair with the wrong estimates until the next core reset. This needs
+with ``dec_last`` as usual. Besides the one word kept free for a marker, up to
+15 empty-packet markers can wait for space in a full buffer. A further empty
+packet is counted but lost from the packet order, so later packets pair with
+the wrong estimates until the next core reset. This needs
 ``dec_ready`` held low far beyond the hold-off of the specification. An empty packet takes the next estimate in order,
 which is then discarded. It gives no decision beat.
 

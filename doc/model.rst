@@ -115,7 +115,8 @@ b2b512.mem            512 x 6                                      middle channe
 clipped.mem           200, 160, 136, 128, 100                      strong, tail, single noise-free, strong 8 dB, zero
 estimate_errors.mem   160, 96, 200, 96, 136                        estimates good, bad, good, bad, good
 short.mem             64, 64, 100                                  noise-free
-overflow.mem          256 x 6                                      middle channels at 9 dB
+overflow.mem          256, 256, 256, 300, 256, 256                 middle channels at 9 dB
+shift0.mem            512 x 2                                      faint channels at 6 dB, decoded at ``metric_shift`` 0
 ===================== ============================================ ==========================================================
 
 In ``estimate_errors.mem`` the first bad estimate has ``est_last`` on beat 3,
@@ -138,7 +139,8 @@ b2b512.mem            2, 2, 0, 0, 1, 1
 clipped.mem           0, 0, 0, 8, not counted
 estimate_errors.mem   0, drained, 0, drained, 0
 short.mem             0, 0, 0
-overflow.mem          1, 21, 1, 1, 0, 17
+overflow.mem          1, 21, 1, 1, 1, 2
+shift0.mem            1, 16
 ===================== ===================================
 
 Self-test

@@ -335,26 +335,39 @@ module mlsd_tb;
     packets_done++;
   endfunction
 
-  // Judge a closed packet once its last beat has arrived
-  function automatic void judge_closed(int packet);
-    int expected;
-    int compared;
-    int first;
+  // Bits of a closed packet that are decided as in the whole packet. The
+  // flush from the last stored bit traces the same survivors as a regular
+  // block from that bit would, so only the bits after that block can differ.
+  function automatic int closed_known_bits(int kept);
+    int last_regular;
+    last_regular = (kept / 64) * 64 - 1;
+    return last_regular >= 127 ? last_regular - 63 : 0;
+  endfunction
 
-    expected = expected_size[packet_expected[packet]];
+  // Judge a closed packet once its last beat has arrived
+  function automatic void judge_closed(int packet, int kept);
+    int first;
+    int known_beats;
+    logic [8:0] last_beat;
+
     first = expected_first[packet_expected[packet]];
-    if (closed_beats.size() > expected) begin
-      fail($sformatf("closed packet %0d gave %0d beats, more than its %0d", packet,
-                     closed_beats.size(), expected));
+    if (closed_beats.size() != (kept + 7) / 8) begin
+      fail($sformatf("closed packet %0d gave %0d beats, expected %0d for %0d stored bits", packet,
+                     closed_beats.size(), (kept + 7) / 8, kept));
     end
-    // Leave out the last 17 beats, because the flush of a closed packet decides
-    // at most its last 128 bits without the samples that were dropped.
-    compared = closed_beats.size() - 17;
-    for (int b = 0; b < compared; b++) begin
+    last_beat = closed_beats[closed_beats.size() - 1];
+    if (kept % 8 != 0 && (last_beat[7:0] >> (kept % 8)) != 0) begin
+      fail($sformatf("closed packet %0d: unused bits of the last beat set in %h", packet,
+                     last_beat[7:0]));
+    end
+    known_beats = closed_known_bits(kept) / 8;
+    for (int b = 0; b < known_beats && b < closed_beats.size(); b++) begin
       if (closed_beats[b] !== expected_beats[first + b]) begin
         report_mismatch(packet, b, expected_beats[first + b], closed_beats[b]);
       end
     end
+    note($sformatf("closed packet %0d: %0d beats, first %0d compared", packet,
+                   closed_beats.size(), known_beats));
     closed_beats.delete();
   endfunction
 
@@ -394,7 +407,7 @@ module mlsd_tb;
     closed_beats.push_back(beat);
     beat_index++;
     if (beat[8]) begin
-      judge_closed(packet);
+      judge_closed(packet, expect_queue[0].kept);
       finish_entry($sformatf("closed after %0d beats", beat_index));
     end
   endfunction
@@ -405,13 +418,15 @@ module mlsd_tb;
     end
   end
 
-  function automatic void expect_packet(int packet, expect_mode_t mode = EXPECT_EXACT);
+  function automatic void expect_packet(int packet, expect_mode_t mode = EXPECT_EXACT,
+                                        int kept = 0);
     expect_entry_t entry;
     if (packet_expected[packet] < 0) begin
       return;
     end
     entry.packet = packet;
     entry.mode = mode;
+    entry.kept = mode == EXPECT_CLOSED ? kept : packet_size[packet];
     expect_queue.push_back(entry);
   endfunction
 
@@ -454,7 +469,9 @@ module mlsd_tb;
 
       // Offer each beat until it is taken, and give up on a core reset
       for (int b = 0; b < job.beats && !aborted; b++) begin
-        @(negedge clk);
+        if (!(job.start_now && b == 0)) begin
+          @(negedge clk);
+        end
         est_valid = 1'b1;
         {est_last, est_data} = estimate_beats[estimate_first[job.index] + b];
         do begin
@@ -475,10 +492,11 @@ module mlsd_tb;
     end
   end
 
-  task automatic queue_estimate(int index, int beats = -1);
+  task automatic queue_estimate(int index, int beats = -1, bit start_now = 0);
     estimate_job_t job;
     job.index = index;
     job.beats = beats < 0 ? estimate_size[index] : beats;
+    job.start_now = start_now;
     estimate_jobs.push_back(job);
   endtask
 
@@ -815,44 +833,46 @@ module mlsd_tb;
     end
   endtask
 
-  // Hold rst_n low, check the ports while the core is in reset, and return
-  // in the first cycle after the reset ends (est_ready high)
-  task automatic core_reset(int hold_cycles, int next_estimate = -1);
-    int waited;
+  // Hold rst_n low for low_cycles and return in the first cycle after the
+  // reset ends. With rst_n falling at a falling edge of clk, the synchronized
+  // reset falls at the third rising edge and acts from the fourth.
+  task automatic core_reset(int low_cycles, int next_estimate = -1);
     @(negedge clk);
     rst_n = 1'b0;
     core_window = 1;
     core_quiet = 1;
     core_resets++;
-    note($sformatf("core reset asserted for %0d cycles", hold_cycles));
-    repeat (4) @(negedge clk);
-
-    // The reset has acted
-    drop_expectations();
-    estimate_jobs.delete();
-    build_watch = 0;
-    if (next_estimate >= 0) begin
-      queue_estimate(next_estimate);
-    end
-    repeat (hold_cycles) begin
-      check_core_quiet("in reset");
+    note($sformatf("core reset asserted for %0d cycles", low_cycles));
+    for (int n = 1; n <= low_cycles + 3; n++) begin
       @(negedge clk);
-    end
 
-    // Release and find the first cycle
-    rst_n = 1'b1;
-    repeat (2) begin
-      @(negedge clk);
-      check_core_quiet("leaving reset");
-    end
-    waited = 0;
-    while (est_ready !== 1'b1) begin
-      if (waited == 2) begin
-        fail("est_ready not high in the first cycle after the core reset");
-        break;
+      // Offer the next estimate once est_ready is held low
+      if (n == 3) begin
+        estimate_jobs.delete();
+        build_watch = 0;
+        if (next_estimate >= 0) begin
+          queue_estimate(next_estimate, -1, 1);
+        end
       end
-      @(negedge clk);
-      waited++;
+
+      // The reset has acted
+      if (n == 4) begin
+        drop_expectations();
+      end
+
+      // Check the ports
+      if (n >= 3 && n <= low_cycles + 2 && est_ready !== 1'b0) begin
+        fail($sformatf("core reset, cycle %0d: est_ready %b", n, est_ready));
+      end
+      if (n >= 4 && dec_valid !== 1'b0) begin
+        fail($sformatf("core reset, cycle %0d: dec_valid %b", n, dec_valid));
+      end
+      if (n == low_cycles) begin
+        rst_n = 1'b1;
+      end
+    end
+    if (est_ready !== 1'b1) begin
+      fail("est_ready not high in the first cycle after the core reset");
     end
     core_quiet = 0;
     note("core out of reset");
@@ -1019,92 +1039,76 @@ module mlsd_tb;
   endtask
 
   task automatic test_overflow();
-    logic [31:0] status;
-    int position;
-    int packet;
-    bit found;
-    int closed_position;
-    int release_beats;
     int stored;
-    longint first_table;
+    int closed;
+    int kept;
+    int emptied;
+    int done;
+    int whole [$];
+    int later [$];
 
     load_case("overflow");
-    arm_watchdog(120000);
+    arm_watchdog(decode_budget(0, packet_size.size()) + 20000);
+
+    // Find the packet that holds slot 1,025
+    stored = 0;
+    closed = -1;
+    kept = 0;
+    for (int p = 0; p < packet_size.size() && closed < 0; p++) begin
+      if (stored + packet_size[p] > BUFFER_SLOTS) begin
+        closed = p;
+        kept = BUFFER_SLOTS - stored;
+      end else begin
+        stored += packet_size[p];
+      end
+    end
+    if (closed < 0 || kept == 0 || closed + 2 >= packet_size.size()) begin
+      fail("case overflow must put slot 1,025 inside a packet and have two packets after it");
+      return;
+    end
+    emptied = closed + 1;
+
+    // Estimates are held back until the buffer is full, so that nothing can
+    // be read from it and the 1,024 slots are counted exactly.
+    note("phase: packet closed by the full buffer");
     dec_ready_hold = 1;
     note("dec_ready held low");
-
-    // Fill the buffer, reading STATUS after each start word and each packet.
-    // Nothing is read from the buffer before the first table is built, so
-    // until then at most 1,022 slots can hold data.
-    position = 0;
-    found = 0;
-    closed_position = -1;
-    stored = 0;
-    first_table = 0;
-    while (!found && position < 4 * packet_size.size()) begin
-      packet = position % packet_size.size();
-      queue_estimate(packet);
-      send_words(packet, 0, 1, 8);
-      ring_read(ADDR_STATUS, status);
-      if (status[0]) begin
-        note($sformatf("position %0d (packet %0d) found the buffer full at its start", position,
-                       packet));
-        found = 1;
-        send_words(packet, 1, packet_size[packet] - 1, 8);
-      end else begin
-        send_words(packet, 1, packet_size[packet] - 1, 8);
-        ring_read(ADDR_STATUS, status);
-        if (status[0]) begin
-          note($sformatf("position %0d (packet %0d) overflowed inside the packet", position,
-                         packet));
-          found = 1;
-          closed_position = position;
-          expect_packet(packet, EXPECT_CLOSED);
-        end else begin
-          note($sformatf("position %0d (packet %0d) stored whole", position, packet));
-          expect_packet(packet);
-          stored += packet_size[packet];
-          if (first_table == 0 && estimates_done > 0) begin
-            first_table = build_start + 13312;
-          end
-          if (stored > 1022 && cycle < first_table) begin
-            fail($sformatf("%0d slots stored before the first table was built, more than 1,022",
-                           stored));
-          end
-        end
-      end
-      position++;
+    for (int p = 0; p < closed; p++) begin
+      send_packet(p, 8);
+      note($sformatf("packet %0d (%0d bits) stored", p, packet_size[p]));
     end
-    if (!found) begin
-      fail("the packet buffer never overflowed");
-    end
-    if (closed_position < 0) begin
-      note("the overflow met a packet start, so no packet was closed by it");
-    end
-
-    // The next packet must find the buffer full
-    packet = position % packet_size.size();
-    queue_estimate(packet);
-    send_packet(packet, 8);
-    note($sformatf("position %0d (packet %0d) sent into the full buffer", position, packet));
-    position++;
-    expect_register(ADDR_OVERFLOW_COUNT, 2, "OVERFLOW_COUNT");
+    send_words(closed, 0, kept, 8);
+    expect_register(ADDR_STATUS, 0, "STATUS with 1,024 slots held");
+    send_words(closed, kept, 1, 8);
+    expect_register(ADDR_STATUS, STATUS_OVERFLOW, "STATUS after slot 1,025");
+    expect_register(ADDR_OVERFLOW_COUNT, 1, "OVERFLOW_COUNT after slot 1,025");
+    send_words(closed, kept + 1, packet_size[closed] - kept - 1, 8);
+    note($sformatf("packet %0d (%0d bits) sent, %0d bits stored", closed, packet_size[closed],
+                   kept));
+    send_packet(emptied, 8);
+    note($sformatf("packet %0d (%0d bits) sent into the full buffer", emptied,
+                   packet_size[emptied]));
+    expect_register(ADDR_OVERFLOW_COUNT, 2, "OVERFLOW_COUNT after the emptied packet");
     check_counters(STATUS_OVERFLOW);
 
-    // Release and wait for space
-    release_beats = beats_received;
+    // Release, then send packets that must pair with the estimates after the
+    // one that the emptied packet consumed
+    for (int p = 0; p <= emptied; p++) begin
+      queue_estimate(p);
+      if (p < emptied) begin
+        expect_packet(p, p == closed ? EXPECT_CLOSED : EXPECT_EXACT, kept);
+      end
+    end
     dec_ready_hold = 0;
     note("dec_ready released");
-    while (beats_received - release_beats < 80 && expect_queue.size() > 0) begin
+    while (packets_done < closed) begin
       @(negedge clk);
     end
-    for (int extra = 0; extra < 2; extra++) begin
-      packet = position % packet_size.size();
-      queue_estimate(packet);
-      expect_packet(packet);
-      note($sformatf("position %0d (packet %0d) sent after space returned", position, packet));
-      send_packet(packet, 8);
-      position++;
+    for (int p = emptied + 1; p < packet_size.size(); p++) begin
+      queue_estimate(p);
+      expect_packet(p);
+      note($sformatf("packet %0d (%0d bits) sent after space returned", p, packet_size[p]));
+      send_packet(p, 8);
     end
     wait_decisions();
     check_counters(STATUS_OVERFLOW);
@@ -1113,6 +1117,53 @@ module mlsd_tb;
     expect_register(ADDR_OVERFLOW_COUNT, 0, "OVERFLOW_COUNT after a write");
     ring_write(ADDR_STATUS, STATUS_OVERFLOW);
     expect_register(ADDR_STATUS, 0, "STATUS after clearing overflow");
+
+    // Fill the buffer with whole packets, then send sixteen start words. The
+    // first marker takes the word kept free and the other fifteen wait, so
+    // every emptied packet must keep its place in the order.
+    note("phase: sixteen packets emptied behind a full buffer");
+    stored = 0;
+    for (int p = 0; p < packet_size.size() && stored < BUFFER_SLOTS; p++) begin
+      if (p != closed && stored + packet_size[p] <= BUFFER_SLOTS) begin
+        whole.push_back(p);
+        stored += packet_size[p];
+      end
+    end
+    if (stored != BUFFER_SLOTS) begin
+      fail($sformatf("case overflow has no whole packets for %0d slots", BUFFER_SLOTS));
+      return;
+    end
+    arm_watchdog((whole.size() + 18) * 13312 + 20000);
+    done = packets_done;
+    foreach (whole[i]) begin
+      send_packet(whole[i], 8);
+    end
+    expect_register(ADDR_STATUS, 0, "STATUS with 1,024 slots held");
+    for (int e = 0; e < 16; e++) begin
+      send_words(whole[e % whole.size()], 0, 1, 8);
+    end
+    expect_register(ADDR_OVERFLOW_COUNT, 16, "OVERFLOW_COUNT after sixteen emptied packets");
+    check_counters(STATUS_OVERFLOW);
+    foreach (whole[i]) begin
+      queue_estimate(whole[i]);
+      expect_packet(whole[i]);
+    end
+    for (int e = 0; e < 16; e++) begin
+      queue_estimate(whole[e % whole.size()]);
+    end
+    while (packets_done < done + whole.size()) begin
+      @(negedge clk);
+    end
+    later.push_back(closed);
+    later.push_back(emptied + 1);
+    foreach (later[i]) begin
+      queue_estimate(later[i]);
+      expect_packet(later[i]);
+      send_packet(later[i], 8);
+    end
+    wait_decisions();
+    check_counters(STATUS_OVERFLOW);
+    expect_register(ADDR_OVERFLOW_COUNT, 16, "OVERFLOW_COUNT");
   endtask
 
   task automatic test_holdoff();
@@ -1142,7 +1193,7 @@ module mlsd_tb;
 
   task automatic test_core_reset();
     load_case("short");
-    arm_watchdog(5 * 16000);
+    arm_watchdog(30 * 13312);
 
     // Reset after estimate beat 3 with a packet open
     note("phase: core reset after estimate beat 3");
@@ -1212,6 +1263,61 @@ module mlsd_tb;
     wait_decisions();
     check_counters(32'd0);
 
+    // A reset of one cycle acts on one edge only, so it must clear every
+    // pipeline stage of the running decode at that edge. Step the reset
+    // through a bit in four-cycle steps.
+    for (int offset = 0; offset < 32; offset += 4) begin
+      note($sformatf("phase: one-cycle core reset while a packet decodes, offset %0d", offset));
+      queue_estimate(2);
+      expect_packet(2);
+      send_packet(2, 8);
+      wait_estimates();
+      while (build_watch) begin
+        @(negedge clk);
+      end
+      repeat (packet_size[2] * 16 + offset) @(negedge clk);
+      core_reset(1, 0);
+      expect_packet(0);
+      send_packet(0, 8, 1);
+      wait_decisions();
+    end
+    check_counters(32'd0);
+
+    // Second reset in a row, which discards the traffic taken in the first
+    // cycle after the first one
+    note("phase: second core reset in the first cycle after a reset");
+    queue_estimate(1);
+    send_packet(1, 8);
+    wait_estimates();
+    repeat (2000) @(negedge clk);
+    core_reset(2, 2);
+    fork
+      send_words(2, 0, 1, 8, 1);
+    join_none
+    core_reset(1, 1);
+    expect_packet(1);
+    send_packet(1, 8, 1);
+    wait_decisions();
+    check_counters(32'd0);
+    expect_register(ADDR_ESTIMATE_ERROR_COUNT, 0, "ESTIMATE_ERROR_COUNT");
+
+    // Back-to-back resets during a table build, then at its end
+    note("phase: back-to-back core resets during a table build");
+    queue_estimate(0);
+    wait_estimates();
+    repeat (3000) @(negedge clk);
+    core_reset(1, 0);
+    core_reset(3, 2);
+    wait_estimates();
+    while (build_watch) begin
+      @(negedge clk);
+    end
+    core_reset(1, 2);
+    expect_packet(2);
+    send_packet(2, 8, 1);
+    wait_decisions();
+    check_counters(32'd0);
+
     // Core resets under a ring write, and one just after a read
     reset_during_write(2.0);
     reset_during_write(200.0);
@@ -1234,13 +1340,17 @@ module mlsd_tb;
     if (est_ready !== 1'b1) begin
       fail("est_ready not high two cycles after a core reset in test mode");
     end
-    repeat (8) @(negedge clk);
-    test_mode = 1'b0;
     core_quiet = 0;
     drop_expectations();
     fork
       close_core_window(core_resets);
     join_none
+
+    // Registers answer in test mode while ring_rst_n is high
+    repeat (20) @(posedge ring_clk);
+    expect_register(ADDR_ID, ID_VALUE, "ID in test mode");
+    @(negedge clk);
+    test_mode = 1'b0;
     repeat (20) @(posedge ring_clk);
     check_counters(32'd0);
   endtask
@@ -1558,7 +1668,10 @@ module mlsd_tb;
   task automatic test_metric_shift();
     logic [31:0] shift [3];
     load_case("short");
-    arm_watchdog(decode_budget(0, 3) + 20000);
+    load_case("shift0", 1);
+    arm_watchdog(decode_budget(0, packet_size.size()) + 30000);
+
+    // Noise-free packets, one shift each
     shift[0] = 2;
     shift[1] = 7;
     shift[2] = 0;
@@ -1570,6 +1683,19 @@ module mlsd_tb;
       send_packet(p, 32);
       wait_decisions();
     end
+
+    // Noisy packets of a faint channel, decoded back to back at shift 0
+    note("phase: faint channel at metric_shift 0");
+    ring_write(ADDR_CONTROL, 32'd0);
+    expect_register(ADDR_CONTROL, 32'd0, "CONTROL");
+    for (int p = 3; p < packet_size.size(); p++) begin
+      queue_estimate(p);
+      expect_packet(p);
+    end
+    for (int p = 3; p < packet_size.size(); p++) begin
+      send_packet(p, 32);
+    end
+    wait_decisions();
     check_counters(32'd0);
   endtask
 

@@ -10,6 +10,9 @@ package mlsd_tb_pkg;
   localparam logic [3:0] RECORD_END = 4'd15;
   localparam int CASE_WORDS = 32768;
 
+  // Data slots held ahead of decoding when the packet buffer is full
+  localparam int BUFFER_SLOTS = 1024;
+
   // Ring operations
   localparam logic [2:0] OP_READ = 3'd0;
   localparam logic [2:0] OP_WRITE = 3'd1;
@@ -43,12 +46,14 @@ package mlsd_tb_pkg;
   typedef struct packed {
     int packet;
     expect_mode_t mode;
+    int kept;
   } expect_entry_t;
 
   // Estimate port work, a whole or a partial estimate
   typedef struct packed {
     int index;
     int beats;
+    bit start_now;
   } estimate_job_t;
 
   // Outcome of a request for this node, seen in its own slot
