@@ -49,6 +49,16 @@ set core_width [expr {sqrt($core_area * $target(aspect_ratio))}]
 set core_height [expr {$core_width / $target(aspect_ratio)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
+
+# Keep the outline frozen at RTL freeze
+# The core was sized once from the synthesized area, and the top plans
+# around it, so later netlists only report their own utilization.
+if {[info exists target(core_sites)]} {
+    puts [format "floorplan: this netlist would give %d sites by %d rows, the frozen outline is %d by %d" \
+        $sites $rows $target(core_sites) $target(core_rows)]
+    set sites $target(core_sites)
+    set rows $target(core_rows)
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2 at %.0f%%" \

@@ -6,6 +6,11 @@ set target(aspect_ratio) 1.4
 set target(core_margin) 1.08
 set target(placed_utilization) {0.45 0.65}
 
+# Outline frozen at RTL freeze, from the synthesis of commit 127b8b8:
+# 196.506 x 140.400 um of core, 198.666 x 142.560 um of die
+set target(core_sites) 3639
+set target(core_rows) 520
+
 # Logic strips between the macro columns, as shares of the free width
 # The east channel takes the rest.
 set target(strip,west) 0.14
