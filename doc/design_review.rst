@@ -22,7 +22,7 @@ First review
    * - R1
      - Branch metrics as wide as the path metrics wrap the modulo compare. Equal old metrics with branch metrics of +20,000 and -20,000 differ by 40,000, which reads as -25,536, so the worse branch survives on strong clean signals.
      - high
-     - Branch metrics are 12-bit unsigned distances and path metrics 16-bit modulo numbers, so two candidates differ by at most 32,760. The scaling is derived in the specification (section "Branch metrics") and its loss is measured by the model's loss run.
+     - Branch metrics are 12-bit unsigned distances and path metrics 16-bit modulo numbers, so two candidates differ by at most 32,760. The scaling is derived in the specification (section "Branch metrics"), and the model's loss run measured no loss against unquantized metrics from 4 to 12 dB.
      - run ``clipped``; path-metric spread assertion in ``path_metric_array`` (at most 7 x 4,095)
    * - R2
      - The end-of-packet flush decodes up to 127 bits through a 64-bit reversal buffer. A 1,000-bit packet leaves 104 bits for the flush.
@@ -110,8 +110,8 @@ Second reading
    * - S3
      - The 2.5% drop is checked with the M7 straps fed along their full height, which the die cannot provide once M8 and M9 are removed.
      - medium
-     - Open. The limit is the specification's and is judged at the block's M7 pins. The end-fed drop is reported to the top with the strap sizing that it needs.
-     - own end-fed drop run (integration notes), not yet run
+     - Open. The limit is the specification's and is judged at the block's M7 pins (0.65%). Fed at the strap ends the drop is 16.2%, and 2.5% would need about 22 um of M7 per rail, beyond the 20% track budget, so the feed is a decision for the top.
+     - own end-fed drop run (``make ir-end-fed``, run r07); listed in ``signoff/pending``
    * - S4
      - A short core reset during a ring access can fall between two ``ring_clk`` edges, and the ring node then waits for an acknowledge that never comes.
      - medium

@@ -78,4 +78,15 @@ End-fed drop
 ------------
 
 The static drop with the M7 straps fed only at their north and south ends is
-reported as information for the top by ``make ir-end-fed``.
+reported as information for the top by ``make ir-end-fed``. On the layout of
+run r07 it is 16.2% (VDD) and 15.8% (VSS) of 0.70 V at TT, at the worst cell
+near the middle of the die, with a rough activity of 0.1 (78 mW) rather than
+the workload's 38 mW. The drop is almost all lateral along M7, whose sheet
+resistance is 0.4 ohm a square: a strap of 0.544 um over the 142.5 um height
+has 105 ohm, and with current drawn evenly along it the middle sits at an
+eighth of that times the strap's current. Holding 2.5% end-fed at the
+workload's power would need about 22 um of M7 width per rail, 11% of the die
+width for each, which exceeds the budget of a fifth of the M6 and M7 tracks.
+The top must therefore feed the straps at both ends from a strong M7 ring and
+count its own drop, or the plan must change the supply (a feed from above the
+block, or wider straps at the cost of signal tracks).

@@ -3,7 +3,8 @@ Run records
 
 Each row is one run of the flow or of the sign-off command that decided
 something. Setup figures are at SS 0.63 V 100 C in ``func`` with 5% OCV and
-36 ps of uncertainty, hold at FF, both as the named tool reported them. Before
+36 ps of uncertainty, hold at FF, both as the named tool reported them (the flow up to r05, the sign-off command
+from r06 on). Before
 the clock tree the clocks are ideal. Area is the standard-cell area without
 the macros (9,033 um2). The record of each run is in the file that the last
 column names.
@@ -99,3 +100,25 @@ column names.
      - 37,404
      - 5,589
      - ``r05_sram_gap.rst``
+   * - r06
+     - de410d4
+     - whole sign-off: FAIL (crossings)
+     - 0 (+47.0 worst)
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 37,404
+     - 5,589
+     - ``r06_first_signoff.rst``
+   * - r07
+     - 0617998
+     - whole sign-off: PASS
+     - 0 (+55.3 worst)
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 37,079
+     - 5,559
+     - ``r07_signoff_pass.rst``
