@@ -38,7 +38,12 @@ proc annotate_corners {spef} {
     read_spef $spef
 }
 
+# Hold is mended up to a margin, because a top that times the block flat
+# reads its hold 4 to 6 ps worse than the block alone.
+set hold_target 15.0
+
 proc report_violations {label} {
+    global hold_target
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     set slews [sta::max_slew_violation_count]
@@ -46,7 +51,7 @@ proc report_violations {label} {
     set fanouts [sta::max_fanout_violation_count]
     puts [format "eco: %s, worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps, %d slew, %d load, %d fanout violations" \
         $label $setup [total_negative_slack -max] $hold $slews $loads $fanouts]
-    return [expr {($setup < 0) + ($hold < 0) + $slews + $loads + $fanouts}]
+    return [expr {($setup < 0) + ($hold < $hold_target) + $slews + $loads + $fanouts}]
 }
 
 set spef $build/7_eco_routed.spef
@@ -89,7 +94,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 unset_dont_use $platform(hold_cells)
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin [expr {$hold_target + 3}]
 set_dont_use $platform(hold_cells)
 
 # Find the new and resized cells
