@@ -31,7 +31,7 @@ early: $(BUILD)/4_place.def
 CI_STEPS := model-test function check-floorplan equiv early
 
 function:
-	signoff run signoff/mlsd.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/mlsd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci:
 	@passed=0; failed=0; \
