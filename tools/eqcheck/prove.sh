@@ -43,7 +43,8 @@ done
 # Write the reference without the scan outputs
 echo "prove: writing the reference"
 gatesyn ref --top mlsd --threads "$threads" \
-    --lib "in/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" "${macro_libs[@]}" \
+    --lib "in/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
+    --lib "in/AO_RVT_SS_nldm_211120.lib" --lib "in/INVBUF_RVT_SS_nldm_220122.lib" "${macro_libs[@]}" \
     --remove-port scan_out --findings in/ref.findings -o in/ref.v "${rtl_files[@]}"
 
 # Write a layout database out as a netlist
