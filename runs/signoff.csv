@@ -1,7 +1,7 @@
 name,figure,value
 mlsd,bench_cycles_per_bit,32
 mlsd,bench_cycles_per_bit_512,35.295
-mlsd,cell_area_um2,5559.28
+mlsd,cell_area_um2,5677.44
 mlsd,core_area_um2,27589.4
 mlsd,die_area_um2,28321.8
 mlsd,excepted_endpoints,4499

@@ -82,3 +82,16 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n", "smp_valid", "smp_sop", "smp_eop", "smp_data", "est_valid", "est_last", "est_data", "dec_ready", "ring_node.ring_request", "ring_node.ring_reset_flag", "ring_node.ring_operation", "ring_node.ring_address", "ring_node.ring_write_data", "register_file.core_acknowledge", "register_file.core_reset_flag", "register_file.core_read_data", "register_file.core_response_error"]
 modes = ["shift"]
 reason = "in shift mode the tester holds the mission inputs, drives reset through the bypass of the reset synchronizers, and clocks both domains from one 10 ns source, so no data crosses while the chains shift"
+
+# Hand-off views for the top
+[[rebuilt]]
+committed = "views/mlsd.lef"
+built = "build/mlsd/views/mlsd.lef"
+
+[[rebuilt]]
+committed = "views/mlsd.pins"
+built = "build/mlsd/views/mlsd.pins"
+
+[[rebuilt]]
+committed = "views/mlsd_*.lib"
+built = "build/mlsd/views/mlsd_*.lib"
