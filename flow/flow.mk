@@ -105,6 +105,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.hash
 	BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 \
 		|| { tail -20 $(LOGS)/5_cts.log; exit 1; }
 	@grep -E '^cts:' $(LOGS)/5_cts.log
+	@$(MAKE) --no-print-directory check-clock-tree-cts || { rm -f $@; exit 1; }
 
 cts: $(BUILD)/5_cts.odb
 
