@@ -110,8 +110,8 @@ Second reading
    * - S3
      - The 2.5% drop is checked with the M7 straps fed along their full height, which the die cannot provide once M8 and M9 are removed.
      - medium
-     - Open. The limit is the specification's and is judged at the block's M7 pins (0.65%). Fed at the strap ends the drop is 16.2%, and 2.5% would need about 22 um of M7 per rail, beyond the 20% track budget, so the feed is a decision for the top.
-     - own end-fed drop run (``make ir-end-fed``, run r07); listed in ``signoff/pending``
+     - Open. The limit is the specification's and is judged at the block's M7 pins (0.65%). Fed at the strap ends the drop is 16.4%, and 2.5% would need about 22 um of M7 per rail, beyond the 20% track budget, so the feed is a decision for the top.
+     - own end-fed drop run (``make ir-end-fed``, run r09); listed in ``signoff/pending``
    * - S4
      - A short core reset during a ring access can fall between two ``ring_clk`` edges, and the ring node then waits for an acknowledge that never comes.
      - medium

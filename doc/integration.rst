@@ -9,7 +9,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/mlsd/views/`` from the final
-layout. Each Liberty file comes from a session with one corner loaded, from an
+layout. The abstract, the timing models and the pin order of the signed-off
+layout are also kept in ``views/``, and sign-off holds them equal to the ones
+that ``make views`` writes. Each Liberty file comes from a session with one corner loaded, from an
 SDC without the port driving cell, so the clock-to-output of the fast view is
 its own.
 
@@ -79,9 +81,10 @@ End-fed drop
 
 The static drop with the M7 straps fed only at their north and south ends is
 reported as information for the top by ``make ir-end-fed``. On the layout of
-run r07 it is 16.2% (VDD) and 15.8% (VSS) of 0.70 V at TT, at the worst cell
+run r09 it is 16.4% (VDD) and 15.9% (VSS) of 0.70 V at TT, at the worst cell
 near the middle of the die, with a rough activity of 0.1 (78 mW) rather than
-the workload's 38 mW. The drop is almost all lateral along M7, whose sheet
+the workload's 38 mW. Scaled linearly to the workload it would be about 8%,
+an estimate rather than a run. The drop is almost all lateral along M7, whose sheet
 resistance is 0.4 ohm a square: a strap of 0.544 um over the 142.5 um height
 has 105 ohm, and with current drawn evenly along it the middle sits at an
 eighth of that times the strap's current. Holding 2.5% end-fed at the

@@ -411,30 +411,30 @@ allowed.
 Floorplan
 ---------
 
-The block is one flat level, ``mlsd``. The core is sized from the synthesized
-area at 50% utilization (cells and macros over the core) and 1.4:1 wide. The
-first synthesis gave 5,255 um2 of cells and 9,033 um2 of macros, so the core
-is 28,577 um2, or 200.07 x 143.10 um (3,705 sites by 530 rows), with a
-1.08 um margin to the die. The numbers below are those of that floorplan, in
-um from the west edge of the die.
+The block is one flat level, ``mlsd``. The core was sized from the
+synthesized area at 50% utilization (cells and macros over the core) and
+1.4:1 wide, and then frozen with the RTL. The synthesis at the freeze gave
+4,751 um2 of cells and 9,033 um2 of macros, so the core is 196.506 x
+140.400 um (3,639 sites by 520 rows), with a 1.08 um margin to a die of
+198.666 x 142.560 um. The numbers below are in um from the west edge of the
+die.
 
 The data flow runs from west to east, and the floorplan follows it in
 columns. The logic strips between the SRAM columns share the free width
-(100.13 um) in fixed proportions, so the positions follow the core when the
-cell area changes.
+(96.57 um) in fixed proportions.
 
 ============== ================= ================================================================
 region         x (um)            contents
 ============== ================= ================================================================
 west           0 to 17.8         packet buffer SRAMs flush with the west edge, pins facing east
-west strip     17.8 to 31.8      sample writer and buffer control, reference builder in the north
-column A       31.8 to 65.1      A1 (orientation S) below A0 (FN), read fields meeting at the middle, pins facing east
-lanes 0 to 3   65.1 to 83.1      5 um keep-out at the pin field, lanes, column A read select
-centre         83.1 to 112.1     add-compare-select units and the metric array
-lanes 4 to 7   112.1 to 130.1    lanes and column B read select, 5 um keep-out at the pin field
-column B       130.1 to 163.4    B1 (FS) below B0 (N), pins facing west
-east strip     163.4 to 184.4    decision and survivor registers, traceback, decision port
-east           184.4 to 201.2    survivor SRAM flush with the east edge in the south-east corner, pins facing west
+west strip     17.8 to 31.3      sample writer and buffer control, reference builder in the north
+column A       31.3 to 64.6      A1 (orientation S) below A0 (FN), read fields meeting at the middle, pins facing east
+lanes 0 to 3   64.6 to 82.0      5 um keep-out at the pin field, lanes, column A read select
+centre         82.0 to 110.0     add-compare-select units and the metric array
+lanes 4 to 7   110.0 to 127.3    lanes and column B read select, 5 um keep-out at the pin field
+column B       127.3 to 160.6    B1 (FS) below B0 (N), pins facing west
+east strip     160.6 to 180.9    decision and survivor registers, traceback, decision port
+east           180.9 to 198.7    survivor SRAM flush with the east edge in the south-east corner, pins facing west
 ============== ================= ================================================================
 
 The keep-outs in front of the pin fields are cut out of the rows and blocked
@@ -455,6 +455,6 @@ The grid has M1 and M2 rails, M5 straps every 5.4 um over the rows and the
 macros (whose supply pins are on M4), M6 straps every 10.8 um and M7 straps,
 which are the block's supply pins. The M7 straps run the full height of the
 die at a pitch of 12.8 um, VSS at x = 1.68 + 12.8k um and VDD 0.64 um east of
-it, so the top can continue them. The M6 and M7 straps take 8.4% of the tracks
+it, so the top can continue them. The M6 and M7 straps take 8.3% of the tracks
 of those layers (at most a fifth). Straps cross the reference SRAMs only in
 the gaps between their pin groups.

@@ -122,3 +122,28 @@ column names.
      - 37,079
      - 5,559
      - ``r07_signoff_pass.rst``
+   * - r08
+     - acfb20d
+     - whole sign-off: FAIL (record, cell area +2.1%)
+     - 0 (+55.5 worst)
+     - 0
+     - +18.4
+     - 0
+     - 0
+     - 38,602
+     - 5,677
+     - ``r08_hold_eco.rst``
+   * - r09
+     - c2cda9a
+     - whole sign-off: PASS
+     - 0 (+55.5 worst)
+     - 0
+     - +18.4
+     - 0
+     - 0
+     - 38,602
+     - 5,677
+     - ``r09_signoff_after_eco.rst``
+
+``checks_seen_failing.rst`` records how each of the project's own checks was
+seen to fail on a bad input.

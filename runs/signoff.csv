@@ -6,12 +6,12 @@ mlsd,core_area_um2,27589.4
 mlsd,die_area_um2,28321.8
 mlsd,excepted_endpoints,4499
 mlsd,exceptions,18
-mlsd,hold_slack_ns,0.006387
+mlsd,hold_slack_ns,0.018388
 mlsd,max_delays_ns,1.19
 mlsd,multicycles,1
 mlsd,period_ns,1.19
-mlsd,power_mw,37.806
-mlsd,setup_slack_ns,0.055271
+mlsd,power_mw,37.9377
+mlsd,setup_slack_ns,0.055463
 mlsd,synth_cells,33185
 mlsd,timed_endpoints,33640
-mlsd,wire_length_um,325135
+mlsd,wire_length_um,326123

@@ -1,0 +1,58 @@
+Own checks seen failing
+=======================
+
+Every check that the project writes was run once on a bad input made for it
+and failed there, before it was trusted on the real layout. The bad inputs
+were copies under ``build/`` and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - check
+     - bad input
+     - what it printed
+   * - ``check_no_upper_metal``
+     - final GDS with one M8 box added
+     - ``M8 (GDS layer 80) 1 shape on datatypes 0`` and ``FAIL 1 shape on V7, M8, V8, M9``
+   * - ``check_vt_share``
+     - final DEF with every third cell swapped to its SLVT twin
+     - ``FAIL SLVT 36.07% of 37174 logic cells, at most 25%``
+   * - ``check_utilization``
+     - final DEF with 466 of 1,233 rows removed
+     - ``FAIL utilization 98.42%, band 45% to 65%``
+   * - ``check_clock_tree``
+     - the placed database, before the tree; and the final layout with the skew limit set to 20 ps
+     - ``FAIL SS no clock tree: clk reaches its sinks without a buffer``; ``FAIL SS insertion 225.6 ps (at most 350), skew 32.5 ps (at most 20)``
+   * - ``report_tracks``
+     - the floorplan database, which has no grid
+     - ``FAIL no supply grid``
+   * - ``check_scan_shift``
+     - final netlist with one scan input reconnected, so that chain 3 skips a flop
+     - ``chain 3 FAIL, 865 flops, 52 of 96 bits wrong``
+   * - ``check_control_x``
+     - RTL copy with the reset of ``dec_last`` removed
+     - ``dec_last unknown at 400 of 400 edges, first at edge 1``
+   * - ``ir_end_fed``
+     - the floorplan database, which has no supply nets yet
+     - ``FAIL no net VDD``
+   * - ``check_floorplan``
+     - placed DEF with A0 turned from FN to N; placed DEF with ``dec_valid`` moved to the west edge
+     - ``FAIL orientation_A0 ... is R0, FN (MY) wanted``; ``FAIL pin_sides ... dec_valid on the west edge, east wanted``
+   * - flow stops through placement
+     - a constraint naming a missing port; the ``est_ready`` output delays removed; A0 forced to R0; macros overlapping; the survivor SRAM outside the core; a VSS pin left open; no SRAM grid connection
+     - each stage stopped with exit 1 naming the fault (the off-grid macro was refused by the database itself, ODB-0359)
+   * - global-route overflow count
+     - a log without the router's final congestion table
+     - ``route: no final congestion table``
+   * - model self-test
+     - phase table row (-1, +1) changed from (3, 1) to (1, 3)
+     - exit 1, 19 checks failed, noise-free packets with 14 to 232 bit errors
+   * - equivalence job
+     - a stand-in netlist with one AND2 replaced by an OR2
+     - ``NOT-EQUIVALENT``, exit 1
+
+Every make target of the own checks also failed, with a FAIL line, on a
+missing layout (``BUILD`` pointing at an empty folder), on a session that
+ended with an error, on one that ended without a verdict, and on a simulator
+that could not start.
