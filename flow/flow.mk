@@ -193,5 +193,7 @@ $(VIEW_FILES) &: $(BUILD)/views.hash
 			$(PNR) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		grep '^views:' $$log; \
 	done
+	@# Drop the writer's banner, so that the views name no tool
+	@sed -i -e '1{/generated-by/d}' $(VIEWS_DIR)/mlsd.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mlsd_$(corner).lib)
 
 views: $(VIEW_FILES)
