@@ -24,3 +24,19 @@ activity of 0.1, at 78.5 mW in all. Scaled linearly to the workload's
 37.9 mW it would be about 8%, an estimate and not a run.
 
 The recorded figures in ``runs/signoff.csv`` are those of this run.
+
+Clean checkout
+--------------
+
+A fresh clone of commit 1a46884, with an empty build folder, ran ``make
+signoff`` in 27.5 minutes: synthesis to the views, the own checks (10 of 10
+passed) and one whole sign-off run. It rebuilt the same layout (38,602 cells,
+5,677.4 um2), the committed views equal the rebuilt ones, and every recorded
+figure matched::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mlsd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI (``.ci/run`` with an empty ``HOME``) passed in another fresh clone of the
+same commit: 5 passed, 0 failed in 8.8 minutes.
