@@ -88,7 +88,7 @@ macro_mw.fakeram7_64x256 = 2.0
 macro_mw.fakeram_256x64 = 1.0
 macro_mw.fakeram_256x128 = 1.0
 
-# Decoder throughput, 26 Mbit/s at 840 MHz
+# Decoder throughput with twelve lanes, one bit per 22 cycles at 840 MHz
 [[goal]]
 figure = "bench_cycles_per_bit"
-max = 32.3
+max = 22.01
