@@ -91,4 +91,6 @@ set sram_write_data [get_pins -of_objects $sram_cells -filter "direction == inpu
 # Relax hold on the SRAM write-data pins by one cycle, because every wrapper
 # loads its write-data register only in a cycle without a write strobe, and
 # an assertion in each wrapper checks that the data stay still at a write.
+# In test mode every wrapper holds chip enable low, so no SRAM is strobed
+# while the chains shift, which the scan shift simulation checks.
 set_multicycle_path -hold 1 -to $sram_write_data

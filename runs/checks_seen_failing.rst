@@ -30,10 +30,13 @@ were copies under ``build/`` and are not kept.
    * - ``check_scan_shift``
      - final netlist with one scan input reconnected, so that chain 3 skips a flop
      - ``chain 3 FAIL, 865 flops, 52 of 96 bits wrong``
+   * - ``check_scan_shift``, SRAM strobes
+     - the eight-lane final layout of run r09, whose SRAM wrappers do not yet hold chip enable low in test mode
+     - ``FAIL 5906 SRAM strobes in test mode`` with all eight chains shifting
    * - ``check_control_x``
      - RTL copy with the reset of ``dec_last`` removed
      - ``dec_last unknown at 400 of 400 edges, first at edge 1``
-   * - ``ir_end_fed``
+   * - ``ir_end_fed`` (removed once the sign-off drop check fed the grid at the strap ends)
      - the floorplan database, which has no supply nets yet
      - ``FAIL no net VDD``
    * - ``check_floorplan``

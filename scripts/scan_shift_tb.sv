@@ -38,6 +38,14 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 
+  // Count SRAM strobes, which test mode must prevent
+  int sram_strobes;
+
+  sram_strobe_monitor sram_monitor (
+    .clk    (clk),
+    .strobes(sram_strobes)
+  );
+
   // Run both clocks at the shift period of 10 ns
   always #5 clk = ~clk;
   always #5 ring_clk = ~ring_clk;
@@ -132,8 +140,14 @@ module scan_shift_tb;
         failed++;
       end
     end
+    if (sram_strobes > 0) begin
+      $display("scan_shift_tb: FAIL %0d SRAM strobes in test mode", sram_strobes);
+      failed++;
+    end else begin
+      $display("scan_shift_tb: no SRAM strobed in %0d edges", edge_count);
+    end
     if (failed > 0) begin
-      $display("scan_shift_tb: FAIL %0d chains", failed);
+      $display("scan_shift_tb: FAIL %0d chains or strobes", failed);
       $error("scan shift failed");
     end else begin
       $display("scan_shift_tb: PASS %0d chains", CHAINS);
