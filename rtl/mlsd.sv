@@ -1,5 +1,7 @@
 // Sequence detector top
-module mlsd (
+module mlsd #(
+  parameter int LANES = 12
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -38,6 +40,10 @@ module mlsd (
   output logic [7:0]  scan_out
 );
 
+  // Four lanes to a butterfly, eight or twelve lanes
+  localparam int COLUMNS = LANES / 4;
+  localparam int UNITS = 2 * COLUMNS;
+
   // Leave scan outputs to the stitched chains
   assign scan_out = 8'd0;
 
@@ -73,6 +79,7 @@ module mlsd (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .smp_valid     (smp_valid),
     .smp_sop       (smp_sop),
     .smp_eop       (smp_eop),
@@ -88,22 +95,22 @@ module mlsd (
   );
 
   // Reference tables
-  logic         table_write;
-  logic         table_write_pair;
-  logic         table_write_column;
-  logic [5:0]   table_write_address;
-  logic [255:0] table_write_data;
-  logic [1:0]   table_ready;
-  logic [1:0]   table_bad;
-  logic         table_release;
-  logic         table_release_pair;
-  logic         table_read;
-  logic         table_read_pair;
-  logic [5:0]   table_read_address;
-  logic [511:0] table_read_data;
-  logic         estimate_error_event;
+  logic                        table_write;
+  logic                        table_write_pair;
+  logic [$clog2(COLUMNS)-1:0]  table_write_column;
+  logic [5:0]                  table_write_address;
+  logic [255:0]                table_write_data;
+  logic [1:0]                  table_ready;
+  logic [1:0]                  table_bad;
+  logic                        table_release;
+  logic                        table_release_pair;
+  logic                        table_read;
+  logic                        table_read_pair;
+  logic [5:0]                  table_read_address;
+  logic [64*LANES-1:0]         table_read_data;
+  logic                        estimate_error_event;
 
-  reference_builder reference_builder (
+  reference_builder #(.LANES(LANES)) reference_builder (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
@@ -123,9 +130,11 @@ module mlsd (
     .estimate_error_event(estimate_error_event)
   );
 
-  reference_store reference_store (
+  reference_store #(.LANES(LANES)) reference_store (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
     .table_write        (table_write),
     .table_write_pair   (table_write_pair),
     .table_write_column (table_write_column),
@@ -138,26 +147,26 @@ module mlsd (
   );
 
   // Sequencer
-  logic [2:0]  metric_shift;
-  logic        drained_event;
-  logic        pipeline_clock;
-  logic [23:0] lane_sample;
-  logic [12:0] lane_sample_energy;
-  logic [2:0]  lane_shift;
-  logic        acs_valid;
-  logic        acs_first_bit;
-  logic [4:0]  acs_cycle;
-  logic [27:0] acs_location;
-  logic        decision_valid;
-  logic [4:0]  decision_cycle;
-  logic        job_valid;
-  logic        job_flush;
-  logic [8:0]  job_bit;
-  logic [7:0]  job_length;
-  logic        job_free;
-  logic [8:0]  survivor_tail;
+  logic [2:0]            metric_shift;
+  logic                  drained_event;
+  logic                  pipeline_clock;
+  logic [24*COLUMNS-1:0] lane_sample;
+  logic [13*COLUMNS-1:0] lane_sample_energy;
+  logic [3*COLUMNS-1:0]  lane_shift;
+  logic                  acs_valid;
+  logic                  acs_first_bit;
+  logic [4:0]            acs_cycle;
+  logic [7*UNITS-1:0]    acs_location;
+  logic                  decision_valid;
+  logic [4:0]            decision_cycle;
+  logic                  job_valid;
+  logic                  job_flush;
+  logic [8:0]            job_bit;
+  logic [7:0]            job_length;
+  logic                  job_free;
+  logic [8:0]            survivor_tail;
 
-  packet_sequencer packet_sequencer (
+  packet_sequencer #(.LANES(LANES)) packet_sequencer (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
@@ -194,29 +203,30 @@ module mlsd (
     .survivor_tail     (survivor_tail)
   );
 
-  // Connect lanes 0 to 3 to column A and 4 to 7 to column B
-  logic [11:0] branch_metric [8];
+  // Connect lanes 4C to 4C+3 to column C
+  logic [11:0] branch_metric [LANES];
 
-  for (genvar lane = 0; lane < 8; lane++) begin : lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     branch_metric_lane branch_metric_lane (
       .clk          (pipeline_clock),
-      .sample       (lane_sample),
-      .sample_energy(lane_sample_energy),
-      .shift        (lane_shift),
+      .sample       (lane_sample[24*(lane/4) +: 24]),
+      .sample_energy(lane_sample_energy[13*(lane/4) +: 13]),
+      .shift        (lane_shift[3*(lane/4) +: 3]),
       .entry        (table_read_data[64*lane +: 64]),
       .branch_metric(branch_metric[lane])
     );
   end
 
-  // Connect the add-compare-select units. Unit u makes new state 4c+u and
-  // writes it back where read port u read.
-  logic [63:0] read_metric;
-  logic [63:0] write_metric;
-  logic [63:0] result_metric;
-  logic [3:0]  decision;
-  logic [6:0]  best_state;
+  // Connect the add-compare-select units. Unit u = 2h+b makes new state
+  // {j, b} of butterfly j = COLUMNS*c + h and writes it back where read
+  // port u read.
+  logic [16*UNITS-1:0] read_metric;
+  logic [16*UNITS-1:0] write_metric;
+  logic [16*UNITS-1:0] result_metric;
+  logic [UNITS-1:0]    decision;
+  logic [6:0]          best_state;
 
-  for (genvar unit = 0; unit < 4; unit++) begin : acs_units
+  for (genvar unit = 0; unit < UNITS; unit++) begin : acs_units
     localparam int HALF = unit / 2;
     localparam int BIT = unit % 2;
 
@@ -233,7 +243,7 @@ module mlsd (
     );
   end
 
-  path_metric_array path_metric_array (
+  path_metric_array #(.LANES(LANES)) path_metric_array (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
@@ -257,9 +267,10 @@ module mlsd (
   logic         beat_take;
   logic         packet_done_event;
 
-  survivor_memory survivor_memory (
+  survivor_memory #(.LANES(LANES)) survivor_memory (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .decision_valid(decision_valid),
     .decision_cycle(decision_cycle),
     .decision      (decision),

@@ -1,51 +1,53 @@
 // Packet sequencer
-module packet_sequencer (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+module packet_sequencer #(
+  parameter int LANES = 12
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Packet buffer slots
-  input  logic        slot_valid,
-  input  logic [23:0] slot_sample,
-  input  logic        slot_data,
-  input  logic        slot_sop,
-  input  logic        slot_eop,
-  output logic        slot_ready,
+  input  logic                  slot_valid,
+  input  logic [23:0]           slot_sample,
+  input  logic                  slot_data,
+  input  logic                  slot_sop,
+  input  logic                  slot_eop,
+  output logic                  slot_ready,
 
   // Reference tables
-  input  logic [1:0]  table_ready,
-  input  logic [1:0]  table_bad,
-  output logic        table_release,
-  output logic        table_release_pair,
-  output logic        table_read,
-  output logic        table_read_pair,
-  output logic [5:0]  table_read_address,
+  input  logic [1:0]            table_ready,
+  input  logic [1:0]            table_bad,
+  output logic                  table_release,
+  output logic                  table_release_pair,
+  output logic                  table_read,
+  output logic                  table_read_pair,
+  output logic [5:0]            table_read_address,
 
   // Register file
-  input  logic [2:0]  metric_shift,
-  output logic        drained_event,
+  input  logic [2:0]            metric_shift,
+  output logic                  drained_event,
 
   // Lanes
-  output logic        pipeline_clock,
-  output logic [23:0] lane_sample,
-  output logic [12:0] lane_sample_energy,
-  output logic [2:0]  lane_shift,
+  output logic                  pipeline_clock,
+  output logic [6*LANES-1:0]    lane_sample,
+  output logic [13*LANES/4-1:0] lane_sample_energy,
+  output logic [3*LANES/4-1:0]  lane_shift,
 
   // Add-compare-select and survivor
-  output logic        acs_valid,
-  output logic        acs_first_bit,
-  output logic [4:0]  acs_cycle,
-  output logic [27:0] acs_location,
-  output logic        decision_valid,
-  output logic [4:0]  decision_cycle,
+  output logic                  acs_valid,
+  output logic                  acs_first_bit,
+  output logic [4:0]            acs_cycle,
+  output logic [7*LANES/2-1:0]  acs_location,
+  output logic                  decision_valid,
+  output logic [4:0]            decision_cycle,
 
   // Traceback jobs
-  output logic        job_valid,
-  output logic        job_flush,
-  output logic [8:0]  job_bit,
-  output logic [7:0]  job_length,
-  input  logic        job_free,
-  input  logic [8:0]  survivor_tail
+  output logic                  job_valid,
+  output logic                  job_flush,
+  output logic [8:0]            job_bit,
+  output logic [7:0]            job_length,
+  input  logic                  job_free,
+  input  logic [8:0]            survivor_tail
 );
 
   typedef enum logic [1:0] {
@@ -55,6 +57,8 @@ module packet_sequencer (
   } packet_state_t;
 
   localparam int STAGES = 9;
+  localparam int COLUMNS = LANES / 4;
+  localparam int CYCLES = (64 + COLUMNS - 1) / COLUMNS;
 
   // Hold the head slot and one slot of lookahead
   logic        head_valid;
@@ -176,6 +180,10 @@ module packet_sequencer (
   logic          discard;
   logic          drain_step;
   logic          close_next;
+  logic [4:0]    read_cycle;
+  logic          read_last;
+
+  assign read_last = read_cycle == 5'(CYCLES - 1);
 
   // Number the candidate bit
   assign first = state == IDLE;
@@ -194,7 +202,7 @@ module packet_sequencer (
   assign flush_length = (index_high != 2'd0 ? 8'd65 : 8'd1) + {2'd0, index_low};
 
   // Check the stall chain
-  assign issue_free = !table_read || table_read_address[4:0] == 5'd31;
+  assign issue_free = !table_read || read_last;
   assign survivor_room = 9'(global_bit - survivor_tail) < 9'd256;
   assign job_call_now = regular_job || is_last;
   assign job_room = !job_call_now || (job_free && !job_in_flight);
@@ -217,7 +225,7 @@ module packet_sequencer (
   end
 
   // Release after the last read of a packet
-  assign release_due = table_read && table_read_address[4:0] == 5'd31 && bit_last;
+  assign release_due = table_read && read_last && bit_last;
 
   // Skip slots without decoding
   assign take_without_decode = state == IDLE && head_valid && head_sop && pair_ready && (!head_data || table_bad[pair_next]) && !release_due;
@@ -280,7 +288,7 @@ module packet_sequencer (
     end
   end
 
-  // Read 32 table words per bit
+  // Read CYCLES table words per bit, from row CYCLES for an odd bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_read <= 1'b0;
@@ -288,13 +296,21 @@ module packet_sequencer (
       table_read_address <= 6'd0;
     end else if (issue) begin
       table_read <= 1'b1;
-      table_read_address <= {index_low[0], 5'd0};
+      table_read_address <= index_low[0] ? 6'(CYCLES) : 6'd0;
       if (first) begin
         table_read_pair <= pair_next;
       end
     end else if (table_read) begin
-      table_read <= table_read_address[4:0] != 5'd31;
-      table_read_address[4:0] <= table_read_address[4:0] + 5'd1;
+      table_read <= !read_last;
+      table_read_address <= table_read_address + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_cycle <= 5'd0;
+    end else if (table_read) begin
+      read_cycle <= read_cycle + 5'd1;
     end
   end
 
@@ -348,7 +364,7 @@ module packet_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    stage_cycle[1] <= table_read_address[4:0];
+    stage_cycle[1] <= read_cycle;
     for (int stage = 2; stage <= STAGES; stage++) begin
       stage_cycle[stage] <= stage_cycle[stage-1];
     end
@@ -383,19 +399,25 @@ module packet_sequencer (
     return sum;
   endfunction
 
-  // Load per-bit values as the first cycle of a bit reaches their stage
+  // Load per-bit values as the first cycle of a bit reaches their stage. The
+  // lanes take their values from a copy for each column, because the lane
+  // groups of the columns are placed far apart.
   logic [2:0] location_rotation;
   logic       job_call;
 
   always_ff @(posedge clk) begin
-    if (bit_start(stage_valid[1], stage_cycle[1])) begin
-      lane_sample <= bit_sample;
-    end
-    if (bit_start(stage_valid[2], stage_cycle[2])) begin
-      lane_sample_energy <= sample_energy(lane_sample);
+    for (int column = 0; column < COLUMNS; column++) begin
+      if (bit_start(stage_valid[1], stage_cycle[1])) begin
+        lane_sample[24*column +: 24] <= bit_sample;
+      end
+      if (bit_start(stage_valid[2], stage_cycle[2])) begin
+        lane_sample_energy[13*column +: 13] <= sample_energy(lane_sample[23:0]);
+      end
+      if (bit_start(stage_valid[3], stage_cycle[3])) begin
+        lane_shift[3*column +: 3] <= bit_shift;
+      end
     end
     if (bit_start(stage_valid[3], stage_cycle[3])) begin
-      lane_shift <= bit_shift;
       location_rotation <= bit_rotation;
     end
     if (bit_start(stage_valid[4], stage_cycle[4])) begin
@@ -419,17 +441,23 @@ module packet_sequencer (
     end
   end
 
-  // Locate the butterfly inputs. Port p reads old state {p[0], cycle, p[1]}
-  // at location rotr7(state, bit mod 7).
+  // Locate the butterfly inputs. Port p reads old state {p[0], j} of
+  // butterfly j = COLUMNS*cycle + p/2 at location rotr7(state, bit mod 7).
+  // In the last cycle at twelve lanes, the ports of columns 1 and 2 read
+  // metrics that nothing uses.
   function automatic logic [6:0] rotate_right(input logic [6:0] value, input logic [2:0] amount);
     logic [13:0] doubled;
     doubled = {value, value};
     return doubled[{1'b0, amount} +: 7];
   endfunction
 
+  logic [5:0] butterfly_base;
+
+  assign butterfly_base = 6'(COLUMNS * stage_cycle[4]);
+
   always_ff @(posedge clk) begin
-    for (int port = 0; port < 4; port++) begin
-      acs_location[7*port +: 7] <= rotate_right({1'(port), stage_cycle[4], 1'(port >> 1)}, location_rotation);
+    for (int port = 0; port < 2 * COLUMNS; port++) begin
+      acs_location[7*port +: 7] <= rotate_right({1'(port), butterfly_base + 6'(port / 2)}, location_rotation);
     end
   end
 
@@ -439,6 +467,6 @@ module packet_sequencer (
   assign decision_cycle = stage_cycle[7];
 
   // Call the traceback when the best state of the bit is final
-  assign job_valid = stage_valid[9] && stage_cycle[9] == 5'd31 && job_call;
+  assign job_valid = stage_valid[9] && stage_cycle[9] == 5'(CYCLES - 1) && job_call;
 
 endmodule

@@ -1,21 +1,23 @@
 // Path metric array
-module path_metric_array (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+module path_metric_array #(
+  parameter int LANES = 12
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Reads, one per butterfly input
-  input  logic        read_valid,
-  input  logic [4:0]  read_cycle,
-  input  logic [27:0] read_location,
-  output logic [63:0] read_metric,
+  input  logic                  read_valid,
+  input  logic [4:0]            read_cycle,
+  input  logic [7*LANES/2-1:0]  read_location,
+  output logic [8*LANES-1:0]    read_metric,
 
   // Write-back one cycle after the read
-  input  logic [63:0] write_metric,
+  input  logic [8*LANES-1:0]    write_metric,
 
-  // Registered results of the four units
-  input  logic [63:0] result_metric,
-  output logic [6:0]  best_state
+  // Registered results of the units
+  input  logic [8*LANES-1:0]    result_metric,
+  output logic [6:0]            best_state
 );
 
   localparam int LOCATIONS = 128;
@@ -23,18 +25,36 @@ module path_metric_array (
   localparam int GROUP_SIZE = 8;
   localparam logic [16:0] SPREAD_LIMIT = 17'd28665;
 
+  localparam int COLUMNS = LANES / 4;
+  localparam int UNITS = 2 * COLUMNS;
+  localparam int CYCLES = (64 + COLUMNS - 1) / COLUMNS;
+  localparam int LAST_COLUMNS = 64 - COLUMNS * (CYCLES - 1);
+  localparam int WINNER_BITS = $clog2(UNITS);
+
+  // Mark the units that have a butterfly in a cycle. Unit u serves column
+  // u/2, and the last cycle at twelve lanes runs column 0 alone.
+  function automatic logic [UNITS-1:0] busy_units(input logic [4:0] cycle);
+    for (int unit = 0; unit < UNITS; unit++) begin
+      busy_units[unit] = cycle != 5'(CYCLES - 1) || unit / 2 < LAST_COLUMNS;
+    end
+  endfunction
+
   logic [16*LOCATIONS-1:0] metric;
+  logic [UNITS-1:0]        read_ports;
   logic                    write_valid;
-  logic [27:0]             write_location;
+  logic [7*UNITS-1:0]      write_location;
   logic [4:0]              write_cycle;
+  logic [UNITS-1:0]        write_ports;
   logic [GROUPS-1:0]       read_group;
   logic [GROUPS-1:0]       write_group;
   logic [LOCATIONS-1:0]    location_write;
   logic [16*LOCATIONS-1:0] location_data;
 
-  // Read four metrics
+  assign read_ports = read_valid ? busy_units(read_cycle) : '0;
+
+  // Read the metrics of every port
   always_comb begin
-    for (int port = 0; port < 4; port++) begin
+    for (int port = 0; port < UNITS; port++) begin
       read_metric[16*port +: 16] = metric[16*read_location[7*port +: 7] +: 16];
     end
   end
@@ -43,8 +63,8 @@ module path_metric_array (
   // straight from flops.
   always_comb begin
     read_group = '0;
-    for (int port = 0; port < 4; port++) begin
-      if (read_valid) begin
+    for (int port = 0; port < UNITS; port++) begin
+      if (read_ports[port]) begin
         read_group[read_location[7*port+3 +: 4]] = 1'b1;
       end
     end
@@ -66,13 +86,15 @@ module path_metric_array (
     write_cycle <= read_cycle;
   end
 
-  // Decode the four write locations
+  assign write_ports = write_valid ? busy_units(write_cycle) : '0;
+
+  // Decode the write locations
   always_comb begin
     location_write = '0;
     location_data = '0;
     for (int location = 0; location < LOCATIONS; location++) begin
-      for (int port = 0; port < 4; port++) begin
-        if (write_valid && write_location[7*port +: 7] == 7'(location)) begin
+      for (int port = 0; port < UNITS; port++) begin
+        if (write_ports[port] && write_location[7*port +: 7] == 7'(location)) begin
           location_write[location] = 1'b1;
           location_data[16*location +: 16] = location_data[16*location +: 16] | write_metric[16*port +: 16];
         end
@@ -115,15 +137,18 @@ module path_metric_array (
     return 16'(challenger - holder) >= 16'h8000;
   endfunction
 
-  logic        result_valid;
-  logic [4:0]  result_cycle;
-  logic [3:0]  wins;
-  logic [1:0]  winner;
-  logic        candidate_valid;
-  logic        candidate_first;
-  logic [15:0] candidate_metric;
-  logic [6:0]  candidate_state;
-  logic [15:0] best_metric;
+  logic                   result_valid;
+  logic [4:0]             result_cycle;
+  logic [UNITS-1:0]       result_units;
+  logic [UNITS-1:0]       wins;
+  logic [WINNER_BITS-1:0] winner;
+  logic                   candidate_valid;
+  logic [15:0]            candidate_metric;
+  logic [4:0]             candidate_cycle;
+  logic [WINNER_BITS-1:0] candidate_unit;
+  logic [15:0]            best_metric;
+  logic [4:0]             best_cycle;
+  logic [WINNER_BITS-1:0] best_unit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,16 +162,19 @@ module path_metric_array (
     result_cycle <= write_cycle;
   end
 
-  // Pick the best of four. A unit wins when it beats every lower unit and no
-  // higher unit beats it.
+  // Pick the best of the busy units. A unit wins when it beats every lower
+  // unit and no higher busy unit beats it. Lower units are busy whenever a
+  // unit is.
+  assign result_units = busy_units(result_cycle);
+
   always_comb begin
-    for (int unit = 0; unit < 4; unit++) begin
-      wins[unit] = 1'b1;
-      for (int other = 0; other < 4; other++) begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      wins[unit] = result_units[unit];
+      for (int other = 0; other < UNITS; other++) begin
         if (other < unit && !better(result_metric[16*unit +: 16], result_metric[16*other +: 16])) begin
           wins[unit] = 1'b0;
         end
-        if (other > unit && better(result_metric[16*other +: 16], result_metric[16*unit +: 16])) begin
+        if (other > unit && result_units[other] && better(result_metric[16*other +: 16], result_metric[16*unit +: 16])) begin
           wins[unit] = 1'b0;
         end
       end
@@ -154,10 +182,10 @@ module path_metric_array (
   end
 
   always_comb begin
-    winner = 2'd0;
-    for (int unit = 1; unit < 4; unit++) begin
+    winner = '0;
+    for (int unit = 1; unit < UNITS; unit++) begin
       if (wins[unit]) begin
-        winner = 2'(unit);
+        winner = WINNER_BITS'(unit);
       end
     end
   end
@@ -171,18 +199,23 @@ module path_metric_array (
   end
 
   always_ff @(posedge clk) begin
-    candidate_first <= result_cycle == 5'd0;
     candidate_metric <= result_metric[16*winner +: 16];
-    candidate_state <= {result_cycle, winner};
+    candidate_cycle <= result_cycle;
+    candidate_unit <= winner;
   end
 
-  // Keep the running best of the bit
+  // Keep the running best of the bit as its cycle and unit
   always_ff @(posedge clk) begin
-    if (candidate_valid && (candidate_first || better(candidate_metric, best_metric))) begin
+    if (candidate_valid && (candidate_cycle == 5'd0 || better(candidate_metric, best_metric))) begin
       best_metric <= candidate_metric;
-      best_state <= candidate_state;
+      best_cycle <= candidate_cycle;
+      best_unit <= candidate_unit;
     end
   end
+
+  // Number the best state only on its way to the traceback, so that the
+  // multiply-add stays off the compare path
+  assign best_state = 7'(UNITS * best_cycle) + 7'(best_unit);
 
   // Track pending write-backs, for the assertion only
   logic [LOCATIONS-1:0] read_mask;
@@ -190,8 +223,8 @@ module path_metric_array (
 
   always_comb begin
     read_mask = '0;
-    for (int port = 0; port < 4; port++) begin
-      if (read_valid) begin
+    for (int port = 0; port < UNITS; port++) begin
+      if (read_ports[port]) begin
         read_mask[read_location[7*port +: 7]] = 1'b1;
       end
     end
@@ -205,9 +238,9 @@ module path_metric_array (
     end
   end
 
-  for (genvar port = 0; port < 4; port++) begin : read_check
+  for (genvar port = 0; port < UNITS; port++) begin : read_check
     read_after_write_back: assert property (@(posedge clk) disable iff (!rst_n)
-      read_valid |-> !write_pending[read_location[7*port +: 7]]);
+      read_ports[port] |-> !write_pending[read_location[7*port +: 7]]);
   end
 
   // Measure the metric spread, for the assertion only
@@ -230,6 +263,6 @@ module path_metric_array (
   endfunction
 
   spread_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    (result_valid && result_cycle == 5'd31) |-> metric_spread(metric) <= SPREAD_LIMIT);
+    (result_valid && result_cycle == 5'(CYCLES - 1)) |-> metric_spread(metric) <= SPREAD_LIMIT);
 
 endmodule

@@ -1,26 +1,28 @@
 // Reference table builder
-module reference_builder (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+module reference_builder #(
+  parameter int LANES = 12
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
 
-  input  logic         est_valid,
-  input  logic         est_last,
-  input  logic [39:0]  est_data,
-  output logic         est_ready,
+  input  logic                        est_valid,
+  input  logic                        est_last,
+  input  logic [39:0]                 est_data,
+  output logic                        est_ready,
 
-  output logic         table_write,
-  output logic         table_write_pair,
-  output logic         table_write_column,
-  output logic [5:0]   table_write_address,
-  output logic [255:0] table_write_data,
+  output logic                        table_write,
+  output logic                        table_write_pair,
+  output logic [$clog2(LANES/4)-1:0]  table_write_column,
+  output logic [5:0]                  table_write_address,
+  output logic [255:0]                table_write_data,
 
-  output logic [1:0]   table_ready,
-  output logic [1:0]   table_bad,
-  input  logic         table_release,
-  input  logic         table_release_pair,
+  output logic [1:0]                  table_ready,
+  output logic [1:0]                  table_bad,
+  input  logic                        table_release,
+  input  logic                        table_release_pair,
 
-  output logic         estimate_error_event
+  output logic                        estimate_error_event
 );
 
   localparam logic [1:0] GROUP_REF0 = 2'd0;
@@ -28,6 +30,10 @@ module reference_builder (
   localparam logic [1:0] GROUP_REF1 = 2'd2;
 
   localparam logic [9:0] LAST_ENTRY = 10'd512;
+
+  localparam int COLUMNS = LANES / 4;
+  localparam int CYCLES = (64 + COLUMNS - 1) / COLUMNS;
+  localparam int COLUMN_BITS = $clog2(COLUMNS);
 
   // Estimate framing
   logic       ready;
@@ -426,10 +432,17 @@ module reference_builder (
     end
   end
 
+  // Place butterfly j of parity p in column j mod COLUMNS, row p*CYCLES + j div COLUMNS
+  logic [5:0] word_butterfly;
+  logic [5:0] parity_row;
+
+  assign word_butterfly = tag_accumulator.entry[7:2];
+  assign parity_row = tag_accumulator.entry[8] ? 6'(CYCLES) : 6'd0;
+
   always_ff @(posedge builder_clk) begin
     if (word_complete) begin
-      table_write_address <= {tag_accumulator.entry[8], tag_accumulator.entry[7:3]};
-      table_write_column <= tag_accumulator.entry[2];
+      table_write_address <= parity_row + 6'(word_butterfly / 6'(COLUMNS));
+      table_write_column <= COLUMN_BITS'(word_butterfly % 6'(COLUMNS));
     end
   end
 

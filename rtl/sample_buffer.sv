@@ -3,6 +3,7 @@ module sample_buffer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        smp_valid,
   input  logic        smp_sop,
@@ -247,6 +248,7 @@ module sample_buffer (
 
     sram_256x64 memory (
       .clk       (clk),
+      .test_mode (test_mode),
       .enable    (bank_read | bank_write),
       .write     (bank_write),
       .address   (bank_write ? write_pointer[8:1] : read_pointer[8:1]),

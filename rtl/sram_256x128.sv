@@ -1,6 +1,7 @@
 // Survivor SRAM
 module sram_256x128 (
   input  logic         clk,
+  input  logic         test_mode,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -8,17 +9,22 @@ module sram_256x128 (
   output logic [127:0] read_data
 );
 
+  logic chip_enable;
+
+  // Hold the SRAM idle in test mode, so that scan shift never strobes it
+  assign chip_enable = enable & !test_mode;
+
   fakeram_256x128 memory (
     .rd_out (read_data),
     .addr_in(address),
     .we_in  (write),
     .wd_in  (write_data),
     .clk    (clk),
-    .ce_in  (enable)
+    .ce_in  (chip_enable)
   );
 
   // Write data must not change at an edge that samples a write strobe,
   // because the write-data pins are timed with a one-cycle hold relaxation.
-  write_data_stable: assert property (@(posedge clk) (enable && write) |=> $stable(write_data));
+  write_data_stable: assert property (@(posedge clk) (chip_enable && write) |=> $stable(write_data));
 
 endmodule

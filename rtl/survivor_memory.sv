@@ -1,42 +1,51 @@
 // Survivor memory
-module survivor_memory (
-  input  logic         clk,
-  input  logic         rst_n,
+module survivor_memory #(
+  parameter int LANES = 12
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_mode,
 
-  // Decisions of the four add-compare-select units
-  input  logic         decision_valid,
-  input  logic [4:0]   decision_cycle,
-  input  logic [3:0]   decision,
+  // Decisions of the add-compare-select units
+  input  logic               decision_valid,
+  input  logic [4:0]         decision_cycle,
+  input  logic [LANES/2-1:0] decision,
 
   // Traceback reads
-  input  logic         read_request,
-  input  logic [7:0]   read_address,
-  output logic         read_accepted,
-  output logic [127:0] read_data
+  input  logic               read_request,
+  input  logic [7:0]         read_address,
+  output logic               read_accepted,
+  output logic [127:0]       read_data
 );
 
-  logic [123:0] decision_word;
-  logic         word_done;
-  logic [127:0] write_word;
-  logic         write_pending;
-  logic [7:0]   write_address;
+  localparam int UNITS = LANES / 2;
+  localparam int CYCLES = (128 + UNITS - 1) / UNITS;
+  localparam int EARLY_BITS = UNITS * (CYCLES - 1);
+  localparam int LAST_BITS = 128 - EARLY_BITS;
 
-  // Collect four decisions per cycle
+  logic [EARLY_BITS-1:0] decision_word;
+  logic                  word_done;
+  logic [127:0]          write_word;
+  logic                  write_pending;
+  logic [7:0]            write_address;
+
+  // Collect the decisions of every cycle but the last
   always_ff @(posedge clk) begin
-    for (int cycle = 0; cycle < 31; cycle++) begin
+    for (int cycle = 0; cycle < CYCLES - 1; cycle++) begin
       if (decision_valid && decision_cycle == 5'(cycle)) begin
-        decision_word[4*cycle +: 4] <= decision;
+        decision_word[UNITS*cycle +: UNITS] <= decision;
       end
     end
   end
 
-  // Load the write register with the last four decisions. Its next load is 32
-  // cycles later, so the write data never change at a write strobe.
-  assign word_done = decision_valid && decision_cycle == 5'd31;
+  // Load the write register with the last decisions of the bit. Its next load
+  // is a whole bit later, so the write data never change at a write strobe.
+  // The last cycle at twelve lanes decides only states 126 and 127.
+  assign word_done = decision_valid && decision_cycle == 5'(CYCLES - 1);
 
   always_ff @(posedge clk) begin
     if (word_done) begin
-      write_word <= {decision, decision_word};
+      write_word <= {decision[LAST_BITS-1:0], decision_word};
     end
   end
 
@@ -57,6 +66,7 @@ module survivor_memory (
 
   sram_256x128 memory (
     .clk       (clk),
+    .test_mode (test_mode),
     .enable    (write_pending || read_request),
     .write     (write_pending),
     .address   (write_pending ? write_address : read_address),
