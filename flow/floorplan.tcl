@@ -122,7 +122,7 @@ foreach line [split [read $tracks_file] \n] {
 close $tracks_file
 
 # Find the macros by role
-set roles {packet_south packet_north A1 A0 B1 B0 survivor}
+set roles {packet_south packet_north A1 A0 B1 B0 C0 C1 survivor}
 set macro_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -156,17 +156,33 @@ lassign [master_size $macro_inst(packet_south)] packet_width packet_height
 lassign [master_size $macro_inst(A0)] reference_width reference_height
 lassign [master_size $macro_inst(survivor)] survivor_width survivor_height
 
-# Derive the macro columns from the core width
+# Derive columns A and B from the core width
+# The west and east channels take their shares of the free width, and the
+# lanes, the centre and the C row share the rest.
 set free_width [expr {$core_width - $packet_width - 2 * $reference_width - $survivor_width}]
 set column_a_x [expr {$packet_width + $target(strip,west) * $free_width}]
-set column_b_x [expr {$column_a_x + $reference_width \
-    + ($target(strip,lanes_a) + $target(strip,centre) + $target(strip,lanes_b)) * $free_width}]
+set column_b_x [expr {$core_width - $survivor_width - $target(strip,east) * $free_width - $reference_width}]
 set survivor_x [expr {$core_width - $survivor_width}]
 puts [format "floorplan: free width %.2f um, column A at %.2f, column B at %.2f, survivor at %.2f" \
     $free_width $column_a_x $column_b_x $survivor_x]
 
-# Centre the reference columns, so that their read fields meet in the middle
-set column_y [expr {($core_height - 2 * $reference_height) / 2}]
+# Put the C row flush with the north edge, C0 and C1 either side of the
+# lane channel on the middle of the core
+set row_c_y [expr {$core_height - $reference_height}]
+set column_c0_x [expr {$core_width / 2 - $target(column_c_channel) / 2 - $reference_width}]
+set column_c1_x [expr {$core_width / 2 + $target(column_c_channel) / 2}]
+if {$column_c0_x < $column_a_x || $column_c1_x + $reference_width > $column_b_x + $reference_width} {
+    error "floorplan: the C row does not fit between columns A and B"
+}
+
+# Hang columns A and B below the C row, so that their read fields meet
+# between the two banks, with the column gap under the C row
+set track_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
+set column_height [expr {2 * $reference_height + 2 * $track_pitch}]
+set column_y [expr {$row_c_y - $target(column_gap) - $column_height}]
+if {$column_y < 0} {
+    error "floorplan: columns A and B do not fit below the C row"
+}
 
 # Share the west edge between the samples, below the packet buffer, and the
 # estimate above it
@@ -175,17 +191,22 @@ set estimate_count [llength [get_ports est_*]]
 set packet_y [expr {($core_height - 2 * $packet_height) * $sample_count \
     / double($sample_count + $estimate_count)}]
 
+# Centre the survivor SRAM on the east edge
+set survivor_y [expr {($core_height - $survivor_height) / 2}]
+
 set location(packet_south) [list 0 $packet_y]
 set location(A1) [list $column_a_x $column_y]
 set location(B1) [list $column_b_x $column_y]
-set location(survivor) [list $survivor_x 0]
+set location(C0) [list $column_c0_x $row_c_y]
+set location(C1) [list $column_c1_x $row_c_y]
+set location(survivor) [list $survivor_x $survivor_y]
 set stacked_on {packet_north packet_south A0 A1 B0 B1}
 
 # Place the macros on the pin tracks
 # Start each upper macro two M4 tracks above the one below it. One track
 # left the stacked packet-buffer SRAMs 0.048 um apart, below the 0.072 um
-# that M4 wide-metal spacing needs between their obstructions.
-set track_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
+# that M4 wide-metal spacing needs between their obstructions. The C row
+# is placed down from the north edge, so its top stays inside the core.
 set def_orient {N R0 FN MY S R180 FS MX}
 foreach role $roles {
     if {[dict exists $stacked_on $role]} {
@@ -198,7 +219,11 @@ foreach role $roles {
             set x [expr {round($x / $site_width) * $site_width}]
         }
         set x [expr {$core_x0 + $x}]
-        set y [expr {$core_y0 + round($y / $row_height) * $row_height}]
+        if {$role in {C0 C1}} {
+            set y [expr {$core_y0 + floor($y / $row_height) * $row_height}]
+        } else {
+            set y [expr {$core_y0 + round($y / $row_height) * $row_height}]
+        }
     }
     set orient [dict get $def_orient $macro_orient($role)]
     place_macro -macro_name [$macro_inst($role) getName] -location [list $x $y] -orientation $orient
@@ -271,7 +296,7 @@ proc cut_rows_under {x0 y0 x1 y1} {
 }
 
 set macro_kind {packet_south packet packet_north packet A0 reference A1 reference
-    B0 reference B1 reference survivor survivor}
+    B0 reference B1 reference C0 reference C1 reference survivor survivor}
 foreach role $roles {
     lassign $target(halo,[dict get $macro_kind $role]) pin_halo
     set pin [expr {round($pin_halo * $dbu)}]
@@ -334,12 +359,17 @@ set core_centre [expr {($core_x0 + $core_x1) / 2}]
 place_edge_pins [port_names smp_*] west M4 $core_y0 [expr {$packet_low - $margin}]
 place_edge_pins [port_names est_*] west M4 [expr {$packet_high + $margin}] $core_y1
 place_edge_pins [port_names dec_*] east M4 [expr {$survivor_high + $margin}] $core_y1
-place_edge_pins [port_names ring_*] north M5 $core_x0 $core_x1
 
-# Put clk at the middle of the south edge, with the reset, the test ports and
-# the ring clock's chain beside it
+# Put the ring pins on the north edge above the ring node, in the north-east
+# corner east of the C row, and the ring clock's chain just west of them
+set ring_low [expr {max($core_x0 + $column_b_x, double([[$macro_inst(C1) getBBox] xMax]) / $dbu) + $margin}]
+place_edge_pins {scan_in[7] scan_out[7]} north M5 $ring_low [expr {$ring_low + 2.0}]
+place_edge_pins [port_names ring_*] north M5 [expr {$ring_low + 2.0}] $core_x1
+
+# Put clk at the middle of the south edge, with the reset and the test ports
+# beside it
 place_edge_pins {rst_n clk test_mode} south M5 [expr {$core_centre - 1.5}] [expr {$core_centre + 1.5}]
-place_edge_pins {scan_en scan_in[7] scan_out[7]} south M5 [expr {$core_centre + 1.5}] [expr {$core_centre + 4.5}]
+place_edge_pins {scan_en} south M5 [expr {$core_centre + 1.5}] [expr {$core_centre + 2.5}]
 
 # Put the ports of each clk chain under its seventh of the core, the input a
 # quarter of the way in and the output three quarters

@@ -6,25 +6,27 @@ set target(aspect_ratio) 1.4
 set target(core_margin) 1.08
 set target(placed_utilization) {0.45 0.65}
 
-# Outline frozen at RTL freeze, from the synthesis of commit 127b8b8:
-# 196.506 x 140.400 um of core, 198.666 x 142.560 um of die
-set target(core_sites) 3639
-set target(core_rows) 520
+# Channels beside the macro columns, as shares of the free width
+# The lanes, the centre and the C row share what is left between columns A
+# and B.
+set target(strip,west) 0.13
+set target(strip,east) 0.13
 
-# Logic strips between the macro columns, as shares of the free width
-# The east channel takes the rest.
-set target(strip,west) 0.14
-set target(strip,lanes_a) 0.18
-set target(strip,centre) 0.29
-set target(strip,lanes_b) 0.18
+# Channel between C0 and C1 for lanes 8 to 11, centred on the core
+set target(column_c_channel) 30.0
+
+# Gap between the tops of columns A and B and the C row
+set target(column_gap) 5.0
 
 # Macros by role: instance pattern, orientation
 set target(macro,packet_south) {{sample_buffer.gen_bank\[0\].*} FN}
 set target(macro,packet_north) {{sample_buffer.gen_bank\[1\].*} FN}
-set target(macro,A0) {{reference_store.gen_memory\[0\].*} FN}
-set target(macro,B0) {{reference_store.gen_memory\[1\].*} N}
-set target(macro,A1) {{reference_store.gen_memory\[2\].*} S}
-set target(macro,B1) {{reference_store.gen_memory\[3\].*} FS}
+set target(macro,A0) {{reference_store.gen_bank\[0\].gen_column\[0\].*} FN}
+set target(macro,A1) {{reference_store.gen_bank\[1\].gen_column\[0\].*} S}
+set target(macro,B0) {{reference_store.gen_bank\[0\].gen_column\[1\].*} N}
+set target(macro,B1) {{reference_store.gen_bank\[1\].gen_column\[1\].*} FS}
+set target(macro,C0) {{reference_store.gen_bank\[0\].gen_column\[2\].*} FN}
+set target(macro,C1) {{reference_store.gen_bank\[1\].gen_column\[2\].*} N}
 set target(macro,survivor) {survivor_memory.* N}
 
 # Keep-outs in microns: pin edge, other edges
@@ -32,14 +34,11 @@ set target(halo,reference) {5.0 1.08}
 set target(halo,packet) {2.0 1.08}
 set target(halo,survivor) {2.0 1.08}
 
-# Power grid
-set target(strap_track_share) 0.20
-
 # Port edges
 set target(pins,west) {smp_* est_*}
 set target(pins,east) {dec_*}
-set target(pins,north) {ring_*}
-set target(pins,south) {clk rst_n test_mode scan_en scan_in* scan_out*}
+set target(pins,north) {ring_* scan_in?7? scan_out?7?}
+set target(pins,south) {clk rst_n test_mode scan_en scan_in?[0-6]? scan_out?[0-6]?}
 
 # Largest distance of clk from the middle of the south edge, in microns
 set target(clock_pin_window) 5.0

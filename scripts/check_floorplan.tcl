@@ -57,7 +57,7 @@ judge utilization [expr {$utilization >= $low && $utilization <= $high}] \
 
 # Macro roles and orientations
 set def_orient {N R0 FN MY S R180 FS MX}
-set roles {packet_south packet_north A1 A0 B1 B0 survivor}
+set roles {packet_south packet_north A1 A0 B1 B0 C0 C1 survivor}
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -108,31 +108,47 @@ foreach role $roles {
 }
 
 # Macro positions
-lassign [list [$macro_box(packet_south) dx] [$macro_box(A0) dx] [$macro_box(survivor) dx]] packet_width reference_width survivor_width
+lassign [list [$macro_box(packet_south) dx] [$macro_box(A0) dx] [$macro_box(A0) dy] [$macro_box(survivor) dx]] \
+    packet_width reference_width reference_height survivor_width
 set free_width [expr {[$core dx] - $packet_width - 2 * $reference_width - $survivor_width}]
 set column_a_x [expr {[$core xMin] + $packet_width + $target(strip,west) * $free_width}]
-set column_b_x [expr {$column_a_x + $reference_width
-    + ($target(strip,lanes_a) + $target(strip,centre) + $target(strip,lanes_b)) * $free_width}]
+set column_b_x [expr {[$core xMax] - $survivor_width - $target(strip,east) * $free_width - $reference_width}]
+set core_centre [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set channel [expr {$target(column_c_channel) * $dbu}]
 set tolerance [expr {round(0.5 * $dbu)}]
-set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
 judge west_flush [expr {[$macro_box(packet_south) xMin] == [$core xMin] && [$macro_box(packet_north) xMin] == [$core xMin]}] \
     "packet buffer west edges at [microns [$macro_box(packet_south) xMin]] and [microns [$macro_box(packet_north) xMin]], core at [microns [$core xMin]]"
-judge east_flush [expr {[$macro_box(survivor) xMax] == [$core xMax]}] \
-    "survivor east edge at [microns [$macro_box(survivor) xMax]], core at [microns [$core xMax]]"
+judge east_flush [expr {[$macro_box(survivor) xMax] == [$core xMax]
+        && abs(([$macro_box(survivor) yMin] + [$macro_box(survivor) yMax]) / 2.0 - ([$core yMin] + [$core yMax]) / 2.0) <= $row_height}] \
+    "survivor east edge at [microns [$macro_box(survivor) xMax]], core at [microns [$core xMax]], centred on the east edge"
+
+# Check the C row against the north edge and the lane channel
+set c0 $macro_box(C0)
+set c1 $macro_box(C1)
+judge row_c [expr {[$c0 yMax] <= [$core yMax] && [$core yMax] - [$c0 yMax] < $row_height && [$c1 yMin] == [$c0 yMin]
+        && abs([$c0 xMax] - ($core_centre - $channel / 2)) <= $tolerance
+        && abs([$c1 xMin] - ($core_centre + $channel / 2)) <= $tolerance}] \
+    "C0 at ([microns [$c0 xMin]], [microns [$c0 yMin]]), C1 at ([microns [$c1 xMin]], [microns [$c1 yMin]]), channel [microns [expr {[$c1 xMin] - [$c0 xMax]}]] um on the core's middle"
+
+# Check columns A and B, stacked, with the column gap under the C row
 foreach {column derived} [list A $column_a_x B $column_b_x] {
     set upper $macro_box(${column}0)
     set lower $macro_box(${column}1)
     set gap [expr {[$upper yMin] - [$lower yMax]}]
+    set below_c [expr {[$c0 yMin] - [$upper yMax]}]
     judge column_$column [expr {abs([$lower xMin] - $derived) <= $tolerance && [$upper xMin] == [$lower xMin]
-            && $gap >= 0 && $gap <= $tolerance && abs(([$lower yMin] + [$upper yMax]) / 2.0 - $core_middle) <= $tolerance}] \
-        "${column}1 at ([microns [$lower xMin]], [microns [$lower yMin]]), ${column}0 above it by [microns $gap], x [microns $derived] derived"
+            && $gap >= 0 && $gap <= $tolerance
+            && abs($below_c - $target(column_gap) * $dbu) <= $row_height}] \
+        "${column}1 at ([microns [$lower xMin]], [microns [$lower yMin]]), ${column}0 above it by [microns $gap], [microns $below_c] um under the C row, x [microns $derived] derived"
 }
 set packet_gap [expr {[$macro_box(packet_north) yMin] - [$macro_box(packet_south) yMax]}]
 judge packet_stack [expr {$packet_gap >= 0 && $packet_gap <= $tolerance}] "packet buffers [microns $packet_gap] apart"
 
 # Keep-outs
 set macro_kind {packet_south packet packet_north packet A0 reference A1 reference
-    B0 reference B1 reference survivor survivor}
+    B0 reference B1 reference C0 reference C1 reference survivor survivor}
 set keep_outs {}
 foreach role $roles {
     lassign $target(halo,[dict get $macro_kind $role]) pin_halo edge_halo
@@ -204,11 +220,36 @@ foreach bterm [$block getBTerms] {
         lappend misplaced "$name not above the packet buffer"
     } elseif {[string match dec_* $name] && $y >= [$macro_box(survivor) yMin] && $y <= [$macro_box(survivor) yMax]} {
         lappend misplaced "$name in front of the survivor SRAM"
+    } elseif {[name_matches $name $target(pins,north)] && $x < [$macro_box(C1) xMax]} {
+        lappend misplaced "$name not east of the C row"
     } elseif {$name eq "clk" && abs($x - ([$core xMin] + [$core xMax]) / 2) > $target(clock_pin_window) * $dbu} {
         lappend misplaced "clk [microns [expr {abs($x - ([$core xMin] + [$core xMax]) / 2)}]] um from the middle"
     }
 }
 judge pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] ports misplaced [lrange $misplaced 0 4]"
+
+# Supply pins only at the M7 strap ends on the north and south edges
+set supply_pins 0
+set stray_pins {}
+foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        lappend stray_pins "$net_name has no port"
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+            incr supply_pins
+            set at_end [expr {[$pin_box yMin] == [$die yMin] && [$pin_box yMax] <= [$core yMin]
+                || [$pin_box yMax] == [$die yMax] && [$pin_box yMin] >= [$core yMax]}]
+            if {[[$pin_box getTechLayer] getName] ne "M7" || !$at_end} {
+                lappend stray_pins "$net_name pin on [[$pin_box getTechLayer] getName] at ([microns [$pin_box xMin]], [microns [$pin_box yMin]])"
+            }
+        }
+    }
+}
+judge supply_pins [expr {$supply_pins > 0 && [llength $stray_pins] == 0}] \
+    "$supply_pins supply pins, [llength $stray_pins] away from the M7 strap ends [lrange $stray_pins 0 4]"
 
 # Scan chains
 set chains [scan_chains $target(chains)]

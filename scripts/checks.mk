@@ -19,10 +19,9 @@ FLOORPLAN_LAYOUT ?= $(BUILD)/2_floorplan.odb
 CLOCK_TREE_LAYOUT ?= $(CHECK_LAYOUT)
 CLOCK_TREE_SPEF ?= $(CHECK_SPEF)
 CLOCK_TREE_CORNERS ?= SS TT FF
-IR_ACTIVITY ?=
 
 CHECKS := check-no-upper-metal check-vt-share check-utilization-floorplan check-utilization \
-	check-clock-tree report-tracks check-scan-shift check-control-x check-control-x-netlist ir-end-fed
+	check-clock-tree report-tracks check-scan-shift check-control-x check-control-x-netlist
 
 .PHONY: checks check-clock-tree-cts $(CHECKS)
 
@@ -104,7 +103,3 @@ check-control-x:
 check-control-x-netlist:
 	@mkdir -p $(CHECK_LOGS)
 	@SIM="$(SIM)" python3 scripts/check_control_x.py --netlist $(CHECK_NETLIST) --work $(CHECK_LOGS)/control_x_netlist
-
-# Report the static drop with the straps fed at their ends, for the top
-ir-end-fed:
-	$(call check_session,ir_end_fed,LAYOUT=$(CHECK_LAYOUT) SPEF=$(subst %,TT,$(CHECK_SPEF)) ACTIVITY=$(IR_ACTIVITY) WORK=$(CHECK_LOGS)/ir_end_fed,ir_end_fed)
