@@ -55,6 +55,12 @@ CASE_LIST = {
         (512, "middle", 9.0, "good"),
         (512, "middle", 10.0, "good"),
     ]),
+    "b2b608": (109, [
+        (608, "middle", 9.0, "good"),
+        (608, "early", None, "good"),
+        (608, "middle", 10.0, "good"),
+        (608, "middle", 8.0, "good"),
+    ]),
     "clipped": (104, [
         (200, "strong", None, "good"),
         (160, "tail", None, "good"),
@@ -86,11 +92,21 @@ CASE_LIST = {
         (512, "faint", 6.0, "good"),
         (512, "faint", 6.0, "good"),
     ]),
+
+    # Each packet has its own seed. The seeds were picked so that a compare that is one LSB off
+    # in any of the six add-compare-select units of twelve lanes changes some decoded bit.
+    "near_ties": (110, [
+        (512, "faint", 6.0, "good", 5307),
+        (512, "faint", 6.0, "good", 5205),
+        (512, "faint", 6.0, "good", 5015),
+        (512, "faint", 6.0, "good", 5041),
+    ]),
 }
 
 # Cases decoded at another metric_shift than the reset value
 CASE_SHIFT = {
     "shift0": 0,
+    "near_ties": 0,
 }
 
 
@@ -116,7 +132,9 @@ def make_case(seed, packets, metric_shift=model.DEFAULT_METRIC_SHIFT):
     rng = np.random.default_rng(seed)
     lines = []
     summary = []
-    for index, (length, family, ebn0_db, framing) in enumerate(packets):
+    for index, (length, family, ebn0_db, framing, *own_seed) in enumerate(packets):
+        if own_seed:
+            rng = np.random.default_rng(own_seed[0])
         taps = channel.random_channel(rng, **CHANNELS[family])
         estimate = channel.quantize_taps(taps)
         bits = rng.integers(0, 2, length)
@@ -146,7 +164,8 @@ def make_case(seed, packets, metric_shift=model.DEFAULT_METRIC_SHIFT):
             noise = "random samples"
             result = "every compare ties"
             errors = None
-        lines.append(f"// packet {index}: {length} bits, {family} channel, {noise}, {result}")
+        seed_note = f", seed {own_seed[0]}" if own_seed else ""
+        lines.append(f"// packet {index}: {length} bits, {family} channel, {noise}, {result}{seed_note}")
         lines += [f"{model.estimate_record(last, data):016x}" for last, data in beats]
         lines += [f"{model.sample_record(sop, eop, data):016x}" for sop, eop, data in stream]
         lines += [f"{model.decision_record(last, data):016x}" for last, data in expected]

@@ -28,6 +28,7 @@ BRANCH_METRIC_MAX = 4095
 TRACEBACK_DEPTH = 64
 BLOCK_LENGTH = 64
 DEFAULT_METRIC_SHIFT = 6
+DEFAULT_LANES = 12
 
 RECORD_ESTIMATE = 1
 RECORD_SAMPLE = 2
@@ -95,18 +96,22 @@ def entry_word(entry):
     return word | (int(entry[4]) << 40)
 
 
-def store_words(table):
+def store_words(table, lanes=DEFAULT_LANES):
     """Reference store contents as (column, address, 256-bit word)."""
+    columns = lanes // 4
+    cycles = -(-BUTTERFLIES // columns)
     words = []
-    for column in range(2):
+    for column in range(columns):
         for parity in range(2):
-            for cycle in range(32):
-                butterfly = 2 * cycle + column
+            for cycle in range(cycles):
+                butterfly = columns * cycle + column
+                if butterfly >= BUTTERFLIES:
+                    continue
                 word = 0
                 for lane in range(4):
                     state = ((lane >> 1) << 6) | butterfly
                     word |= entry_word(table[parity, state, lane & 1]) << (64 * lane)
-                words.append(("AB"[column], (parity << 5) | cycle, word))
+                words.append(("ABC"[column], parity * cycles + cycle, word))
     return words
 
 
@@ -370,6 +375,8 @@ def main(argv=None):
     parser.add_argument("--shift", type=int, default=DEFAULT_METRIC_SHIFT, help="metric_shift")
     parser.add_argument("--print", dest="show", action="store_true", help="print every decision beat")
     parser.add_argument("--table", action="store_true", help="print the reference store of each good estimate")
+    parser.add_argument("--lanes", type=int, choices=(8, 12), default=DEFAULT_LANES,
+                        help="lane count, which sets the reference store layout")
     args = parser.parse_args(argv)
 
     failures = 0
@@ -384,7 +391,7 @@ def main(argv=None):
                     print(f"estimate {index}: bad")
                     continue
                 print(f"estimate {index}:")
-                for column, address, word in store_words(build_table(taps)):
+                for column, address, word in store_words(build_table(taps), args.lanes):
                     print(f"  {column} {address:2d} {word:064x}")
 
         # list the beats

@@ -34,6 +34,18 @@ def check_in_place():
     return True
 
 
+def write_pairs(lanes):
+    """(location, port) pairs that some rotation writes, port 2h+b for column h and new bit b."""
+    columns = lanes // 4
+    pairs = set()
+    for rotation in range(7):
+        for butterfly in range(BUTTERFLIES):
+            for bit in range(2):
+                location = rotr7((bit << 6) | butterfly, rotation)
+                pairs.add((location, 2 * (butterfly % columns) + bit))
+    return pairs
+
+
 def distances(lanes):
     """Shortest distance between two reads of a location, within a packet and across a restart."""
     cycles_per_bit = -(-BUTTERFLIES // (lanes // 4))
@@ -58,6 +70,8 @@ def distances(lanes):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Check the in-place path metric addressing.")
     parser.add_argument("--lanes", type=int, nargs="+", default=[8, 12])
+    parser.add_argument("--unused", action="store_true",
+                        help="list the metric locations that each write port never writes")
     args = parser.parse_args(argv)
 
     failed = not check_in_place()
@@ -74,6 +88,15 @@ def main(argv=None):
         if running < ACS_LATENCY or restart < 1:
             print(f"FAIL: {lanes} lanes need at least {ACS_LATENCY} cycles between reads")
             failed = True
+
+        # A port's compare with a location that no rotation pairs with it never fires
+        pairs = write_pairs(lanes)
+        ports = lanes // 2
+        print(f"{lanes:2d} lanes: {len(pairs)} of {STATES * ports} (location, port) pairs are written")
+        if args.unused:
+            for port in range(ports):
+                unused = [location for location in range(STATES) if (location, port) not in pairs]
+                print(f"   port {port} never writes {len(unused)} locations: {unused}")
     print("schedule FAIL" if failed else "schedule PASS")
     return 1 if failed else 0
 

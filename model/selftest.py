@@ -139,6 +139,74 @@ def test_schedule():
         check(f"{lanes} lanes distance as specified", running == minimum, f"{running}, expected {minimum}")
 
 
+def test_store_layout():
+    """Every entry of a table lands once in the reference store, in the specified row."""
+    print("reference store layout")
+    rng = np.random.default_rng(SEED + 5)
+    estimate = channel.quantize_taps(channel.random_channel(rng))
+    table = model.build_table(estimate)
+    for lanes, rows in ((8, 64), (12, 44)):
+        columns = lanes // 4
+        cycles = -(-model.BUTTERFLIES // columns)
+        words = model.store_words(table, lanes)
+        places = {(column, address) for column, address, _ in words}
+        column_a = {address for column, address, _ in words if column == "A"}
+        found = 0
+        for parity in range(2):
+            for butterfly in range(model.BUTTERFLIES):
+                column = "ABC"[butterfly % columns]
+                address = parity * cycles + butterfly // columns
+                word = next(w for c, a, w in words if c == column and a == address)
+                for lane in range(4):
+                    state = ((lane >> 1) << 6) | butterfly
+                    entry = model.entry_word(table[parity, state, lane & 1])
+                    found += int((word >> (64 * lane)) & ((1 << 64) - 1) == entry)
+        check(f"{lanes} lanes", len(places) == len(words) == 128 and found == 512,
+              f"{len(words)} words, {found} of 512 entries in place")
+        check(f"{lanes} lanes, rows of column A", len(column_a) == rows and max(column_a) < 64,
+              f"{len(column_a)} rows")
+
+
+def acs_compare_fault(metrics, unit, candidate, lanes=12):
+    """acs_modulo with bit 0 of one candidate forced to 1 in the compare of one unit."""
+    columns = lanes // 4
+    faulty = np.zeros((model.BUTTERFLIES, 2), dtype=bool)
+    faulty[unit // 2::columns, unit % 2] = True
+    mask, sign = model.METRIC_MASK, model.METRIC_SIGN
+    butterfly = np.arange(model.BUTTERFLIES)
+    survivors = np.zeros((len(metrics), model.STATES), dtype=np.uint8)
+    best = np.zeros(len(metrics), dtype=np.int64)
+    path = np.zeros(model.STATES, dtype=np.int64)
+    for n in range(len(metrics)):
+        old = np.zeros(model.STATES, dtype=np.int64) if n == 0 else path
+        c0 = (old[butterfly][:, None] + metrics[n, butterfly]) & mask
+        c1 = (old[butterfly + 64][:, None] + metrics[n, butterfly + 64]) & mask
+        seen0 = np.where(faulty, c0 | 1, c0) if candidate == 0 else c0
+        seen1 = np.where(faulty, c1 | 1, c1) if candidate == 1 else c1
+        decision = ((seen1 - seen0) & mask) >= sign
+        path = np.where(decision, c1, c0).reshape(model.STATES)
+        survivors[n] = decision.reshape(model.STATES)
+        delta = ((path - path[0] + sign) & mask) - sign
+        best[n] = int(np.argmin(delta))
+    return survivors, best
+
+
+def test_near_ties():
+    """An ACS compare one LSB off in any unit changes decoded bits of near_ties.mem."""
+    print("near ties")
+    estimates, words, _ = model.read_vectors(gen_cases.CASES / "near_ties.mem")
+    packets = [(taps, samples) for taps, (samples, _) in
+               zip(model.frame_estimates(estimates), model.frame_packets(words))]
+    metrics = [model.branch_metrics(model.build_table(taps), samples, gen_cases.CASE_SHIFT["near_ties"])
+               for taps, samples in packets]
+    decoded = [model.traceback(*model.acs_modulo(m)) for m in metrics]
+    for unit in range(6):
+        for candidate in (0, 1):
+            seen = [index for index, m in enumerate(metrics)
+                    if model.traceback(*acs_compare_fault(m, unit, candidate)) != decoded[index]]
+            check(f"unit {unit}, candidate {candidate}", bool(seen), f"packets {seen}")
+
+
 def test_cases():
     print("tests/cases up to date")
     with tempfile.TemporaryDirectory() as folder:
@@ -160,6 +228,8 @@ def main():
     test_ties()
     test_framing()
     test_schedule()
+    test_store_layout()
+    test_near_ties()
     test_cases()
     if failures:
         print(f"selftest FAIL: {len(failures)} checks failed")

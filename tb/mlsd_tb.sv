@@ -1,9 +1,14 @@
 // mlsd top-level testbench
 `timescale 1ns/1ps
 
-module mlsd_tb;
+module mlsd_tb #(
+  parameter int LANES = 12
+);
 
   import mlsd_tb_pkg::*;
+
+  // Decode rate of the lane count that the bench expects
+  localparam int CYCLES_PER_BIT = (256 + LANES - 1) / LANES;
 
   // Design ports
   logic clk = 1'b0;
@@ -294,7 +299,7 @@ module mlsd_tb;
 
     // A table build keeps est_ready low
     if (build_watch && !core_quiet && est_ready === 1'b1) begin
-      if (cycle - build_start < 13312) begin
+      if (cycle - build_start < TABLE_CYCLES) begin
         fail($sformatf("est_ready high %0d cycles after a good estimate", cycle - build_start));
       end
       build_watch = 0;
@@ -319,6 +324,7 @@ module mlsd_tb;
   int packets_done = 0;
   int lasts_since_clear = 0;
   longint entry_first_cycle [$];
+  int entry_packet [$];
   bit checking = 0;
 
   function automatic void report_mismatch(int packet, int beat, logic [8:0] expected,
@@ -384,10 +390,11 @@ module mlsd_tb;
       fail($sformatf("unexpected beat: last %b data %h", beat[8], beat[7:0]));
       return;
     end
+    packet = expect_queue[0].packet;
     if (beat_index == 0) begin
       entry_first_cycle.push_back(cycle);
+      entry_packet.push_back(packet);
     end
-    packet = expect_queue[0].packet;
     expected_index = expected_first[packet_expected[packet]] + beat_index;
 
     // Exact packets compare beat by beat
@@ -911,11 +918,41 @@ module mlsd_tb;
     end
   endtask
 
+  // Back-to-back packets that find their tables ready decode without a gap,
+  // so their first beats are spaced by exactly the decode time of a packet.
+  task automatic check_boundaries(int from_entry, int to_entry);
+    longint spacing;
+    longint expected;
+    if (entry_first_cycle.size() <= to_entry) begin
+      fail($sformatf("no first beat for entry %0d", to_entry));
+      return;
+    end
+    for (int e = from_entry; e < to_entry; e++) begin
+      spacing = entry_first_cycle[e + 1] - entry_first_cycle[e];
+      expected = longint'(CYCLES_PER_BIT) * packet_size[entry_packet[e]];
+      if (spacing != expected) begin
+        fail($sformatf("first beats of packets %0d and %0d are %0d cycles apart, expected %0d",
+                       entry_packet[e], entry_packet[e + 1], spacing, expected));
+      end else begin
+        note($sformatf("packet boundary %0d to %0d: first beats %0d cycles apart", entry_packet[e],
+                       entry_packet[e + 1], spacing));
+      end
+    end
+  endtask
+
+  // Slowest average word spacing that the input rule allows for a packet
+  function automatic int packet_gap(int bits);
+    int table_gap;
+    table_gap = (TABLE_CYCLES + bits - 1) / bits;
+    return table_gap > CYCLES_PER_BIT ? table_gap : CYCLES_PER_BIT;
+  endfunction
+
   function automatic longint decode_budget(int first, int count);
     longint total;
     total = 0;
     for (int p = first; p < first + count; p++) begin
-      total += packet_size[p] * 32 > 13312 ? packet_size[p] * 32 : 13312;
+      total += packet_size[p] * CYCLES_PER_BIT > TABLE_CYCLES ? packet_size[p] * CYCLES_PER_BIT :
+               TABLE_CYCLES;
     end
     return total;
   endfunction
@@ -955,8 +992,9 @@ module mlsd_tb;
   endtask
 
   task automatic test_workload();
-    run_stream("workload", 32, 0);
-    report_figure("cycles_per_bit", 1, 3, packet_size[1] + packet_size[2], 32.3);
+    run_stream("workload", CYCLES_PER_BIT, 0);
+    report_figure("cycles_per_bit", 1, 3, packet_size[1] + packet_size[2], CYCLES_PER_BIT + 0.01);
+    check_boundaries(0, 3);
     check_counters(32'd0);
   endtask
 
@@ -966,15 +1004,49 @@ module mlsd_tb;
   endtask
 
   task automatic test_b2b512();
-    run_stream("b2b512", 42, 0);
+    int order [$];
+    int first;
+    int entry;
+
+    // 512-bit packets at the slowest rate that the input rule allows
+    run_stream("b2b512", packet_gap(512), 0);
     report_figure("cycles_per_bit_512", 1, 3, packet_size[1] + packet_size[2], 0.0);
     check_counters(32'd0);
+    expect_register(ADDR_OVERFLOW_COUNT, 0, "OVERFLOW_COUNT");
+
+    // 608-bit packets, just long enough to hide a table build, at full rate.
+    // Start them from a reset, so that the first bank release after a reset
+    // lies on the path that decides whether the third table is ready in time.
+    note("phase: 608-bit packets back to back at the decode rate, after a core reset");
+    core_reset(20);
+    first = packet_size.size();
+    entry = entry_first_cycle.size();
+    load_case("b2b608", 1);
+    for (int p = first; p < packet_size.size(); p++) begin
+      order.push_back(p);
+    end
+    run_schedule(order, CYCLES_PER_BIT, 0);
+    report_figure("cycles_per_bit_608", entry + 1, entry + 3,
+                  packet_size[first + 1] + packet_size[first + 2], 0.0);
+    check_boundaries(entry, entry + 3);
+    check_counters(32'd0);
+    expect_register(ADDR_OVERFLOW_COUNT, 0, "OVERFLOW_COUNT");
   endtask
 
   task automatic test_clipped();
     run_stream("clipped", 8, 900);
     check_counters(32'd0);
   endtask
+
+  function automatic int find_packet(int bits);
+    for (int p = 0; p < packet_size.size(); p++) begin
+      if (packet_size[p] == bits) begin
+        return p;
+      end
+    end
+    fail($sformatf("no packet of %0d bits loaded", bits));
+    return 0;
+  endfunction
 
   function automatic int first_good();
     for (int p = 0; p < packet_size.size(); p++) begin
@@ -989,8 +1061,8 @@ module mlsd_tb;
     int order [$];
     int bad;
 
-    // Send the case twice, shifted by one table pair the second time, so that
-    // bad estimates fall into both pairs and good tables follow them there
+    // Send the case twice, shifted by one table bank the second time, so that
+    // bad estimates fall into both banks and good tables follow them there
     load_case("estimate_errors");
     bad = 0;
     for (int pass = 0; pass < 2; pass++) begin
@@ -1006,8 +1078,8 @@ module mlsd_tb;
     arm_watchdog(decode_budget(0, packet_size.size()) * 3);
 
     // Hold back a packet paired with a bad estimate until the next estimate
-    // has been taken and its table built in the other pair. est_ready cannot
-    // show the end of that build, because the bad estimate still holds its pair.
+    // has been taken and its table built in the other bank. est_ready cannot
+    // show the end of that build, because the bad estimate still holds its bank.
     foreach (order[i]) begin
       queue_estimate(order[i]);
       expect_packet(order[i]);
@@ -1022,7 +1094,7 @@ module mlsd_tb;
         end
       end
       note($sformatf("sending packet %0d (%0d bits)", order[i], packet_size[order[i]]));
-      send_packet(order[i], 32);
+      send_packet(order[i], CYCLES_PER_BIT);
     end
     wait_decisions();
     check_counters(STATUS_ESTIMATE_ERROR | STATUS_DRAINED);
@@ -1133,7 +1205,7 @@ module mlsd_tb;
       fail($sformatf("case overflow has no whole packets for %0d slots", BUFFER_SLOTS));
       return;
     end
-    arm_watchdog((whole.size() + 18) * 13312 + 20000);
+    arm_watchdog((whole.size() + 18) * TABLE_CYCLES + 20000);
     done = packets_done;
     foreach (whole[i]) begin
       send_packet(whole[i], 8);
@@ -1175,8 +1247,8 @@ module mlsd_tb;
     end
     fork
       begin
-        send_packet(0, 32);
-        send_packet(1, 32);
+        send_packet(0, packet_gap(512));
+        send_packet(1, packet_gap(512));
       end
     join_none
     while (beats_received < 12) begin
@@ -1192,8 +1264,12 @@ module mlsd_tb;
   endtask
 
   task automatic test_core_reset();
+    int starved;
+
     load_case("short");
-    arm_watchdog(30 * 13312);
+    load_case("lengths", 1);
+    starved = find_packet(557);
+    arm_watchdog(40 * TABLE_CYCLES);
 
     // Reset after estimate beat 3 with a packet open
     note("phase: core reset after estimate beat 3");
@@ -1209,7 +1285,7 @@ module mlsd_tb;
     fork
       expect_error_after_core_reset();
     join_none
-    send_packet(0, 32, 1);
+    send_packet(0, CYCLES_PER_BIT, 1);
     wait_decisions();
     check_counters(32'd0);
     expect_register(ADDR_ESTIMATE_ERROR_COUNT, 0, "ESTIMATE_ERROR_COUNT");
@@ -1235,7 +1311,7 @@ module mlsd_tb;
     while (build_watch) begin
       @(negedge clk);
     end
-    repeat (packet_size[2] * 16) @(negedge clk);
+    repeat (packet_size[2] * CYCLES_PER_BIT / 2) @(negedge clk);
     if (beat_index != 0) begin
       note("decisions left before the reset in mid-decode");
     end
@@ -1246,7 +1322,7 @@ module mlsd_tb;
       expect_error_after_core_reset();
     join_none
     dec_ready_period = 4;
-    send_packet(1, 32, 1);
+    send_packet(1, CYCLES_PER_BIT, 1);
     while (beat_index < 4) begin
       @(negedge clk);
     end
@@ -1259,14 +1335,14 @@ module mlsd_tb;
     fork
       expect_error_after_core_reset();
     join_none
-    send_packet(2, 32, 1);
+    send_packet(2, CYCLES_PER_BIT, 1);
     wait_decisions();
     check_counters(32'd0);
 
     // A reset of one cycle acts on one edge only, so it must clear every
     // pipeline stage of the running decode at that edge. Step the reset
-    // through a bit in four-cycle steps.
-    for (int offset = 0; offset < 32; offset += 4) begin
+    // through eight points of a bit.
+    for (int offset = 0; offset < CYCLES_PER_BIT; offset += (CYCLES_PER_BIT + 7) / 8) begin
       note($sformatf("phase: one-cycle core reset while a packet decodes, offset %0d", offset));
       queue_estimate(2);
       expect_packet(2);
@@ -1275,7 +1351,7 @@ module mlsd_tb;
       while (build_watch) begin
         @(negedge clk);
       end
-      repeat (packet_size[2] * 16 + offset) @(negedge clk);
+      repeat (packet_size[2] * CYCLES_PER_BIT / 2 + offset) @(negedge clk);
       core_reset(1, 0);
       expect_packet(0);
       send_packet(0, 8, 1);
@@ -1315,6 +1391,51 @@ module mlsd_tb;
     core_reset(1, 2);
     expect_packet(2);
     send_packet(2, 8, 1);
+    wait_decisions();
+    check_counters(32'd0);
+
+    // A clock gate that is closed when a reset comes must still let it act.
+    // Reset with every input quiet, first with the builder idle after one
+    // table and inside a bad estimate, so that the next table goes to the
+    // other bank if the builder keeps its state.
+    note("phase: core reset with the builder idle after one table");
+    core_reset(20);
+    queue_estimate(2);
+    expect_packet(2);
+    send_packet(2, CYCLES_PER_BIT);
+    wait_decisions();
+    queue_estimate(0, 5);
+    queue_estimate(2, 1);
+    wait_estimates();
+    repeat (200) @(negedge clk);
+    core_reset(20);
+    repeat (30) @(negedge clk);
+    queue_estimate(1);
+    expect_packet(1);
+    send_packet(1, CYCLES_PER_BIT);
+    wait_decisions();
+    check_counters(32'd0);
+    expect_register(ADDR_ESTIMATE_ERROR_COUNT, 0, "ESTIMATE_ERROR_COUNT");
+
+    // Then with a decode starved of samples in the middle of a packet
+    note("phase: core reset with the decoder starved");
+    queue_estimate(starved);
+    expect_packet(starved);
+    send_words(starved, 0, 300, 8);
+    wait_estimates();
+    while (beat_index < 24) begin
+      @(negedge clk);
+    end
+    repeat (2000) @(negedge clk);
+    if (beat_index != 24) begin
+      fail($sformatf("starved packet %0d gave %0d beats for 300 stored bits, expected 24", starved,
+                     beat_index));
+    end
+    core_reset(20);
+    repeat (30) @(negedge clk);
+    queue_estimate(0);
+    expect_packet(0);
+    send_packet(0, CYCLES_PER_BIT);
     wait_decisions();
     check_counters(32'd0);
 
@@ -1639,7 +1760,7 @@ module mlsd_tb;
     end
     fork
       for (int p = 0; p < 3; p++) begin
-        send_packet(p, 32);
+        send_packet(p, CYCLES_PER_BIT);
       end
     join_none
 
@@ -1669,6 +1790,7 @@ module mlsd_tb;
     logic [31:0] shift [3];
     load_case("short");
     load_case("shift0", 1);
+    load_case("near_ties", 1);
     arm_watchdog(decode_budget(0, packet_size.size()) + 30000);
 
     // Noise-free packets, one shift each
@@ -1680,11 +1802,12 @@ module mlsd_tb;
       expect_register(ADDR_CONTROL, shift[p], "CONTROL");
       queue_estimate(p);
       expect_packet(p);
-      send_packet(p, 32);
+      send_packet(p, CYCLES_PER_BIT);
       wait_decisions();
     end
 
-    // Noisy packets of a faint channel, decoded back to back at shift 0
+    // Noisy packets of a faint channel, decoded back to back at shift 0. The
+    // near ties of the last four show a compare that is one LSB off.
     note("phase: faint channel at metric_shift 0");
     ring_write(ADDR_CONTROL, 32'd0);
     expect_register(ADDR_CONTROL, 32'd0, "CONTROL");
@@ -1693,7 +1816,7 @@ module mlsd_tb;
       expect_packet(p);
     end
     for (int p = 3; p < packet_size.size(); p++) begin
-      send_packet(p, 32);
+      send_packet(p, packet_gap(packet_size[p]));
     end
     wait_decisions();
     check_counters(32'd0);
@@ -1712,7 +1835,7 @@ module mlsd_tb;
     for (int p = 0; p < packet_size.size(); p++) begin
       note($sformatf("sending packet %0d (%0d bits) with random gaps", p, packet_size[p]));
       for (int w = 0; w < packet_size[p]; w++) begin
-        gap = 8 + next_random() % 49;
+        gap = 8 + next_random() % (2 * CYCLES_PER_BIT - 15);
         send_words(p, w, 1, gap);
       end
     end

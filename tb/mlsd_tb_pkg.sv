@@ -13,6 +13,9 @@ package mlsd_tb_pkg;
   // Data slots held ahead of decoding when the packet buffer is full
   localparam int BUFFER_SLOTS = 1024;
 
+  // Cycles of one table build
+  localparam int TABLE_CYCLES = 13312;
+
   // Ring operations
   localparam logic [2:0] OP_READ = 3'd0;
   localparam logic [2:0] OP_WRITE = 3'd1;

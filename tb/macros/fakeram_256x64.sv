@@ -27,4 +27,23 @@ module fakeram_256x64 (
     end
   end
 
+  // The write-data pins are timed with a hold relaxation of one cycle, which
+  // holds only if the data never change at a write strobe. Check it from the
+  // eighth edge on, once the reset has cleared the strobe registers.
+  logic [63:0] data_before;
+  logic strobe_coming = 1'b0;
+  int edges = 0;
+
+  always @(posedge clk) begin
+    edges <= edges < 8 ? edges + 1 : edges;
+  end
+
+  always @(negedge clk) begin
+    if (strobe_coming && wd_in !== data_before) begin
+      $error("%m: write data changed at a write strobe");
+    end
+    strobe_coming = edges >= 8 && ce_in === 1'b1 && we_in === 1'b1;
+    data_before = wd_in;
+  end
+
 endmodule
