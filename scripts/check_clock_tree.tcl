@@ -26,7 +26,7 @@ set corner [setting CORNER SS]
 set clock_name [setting CLOCK clk]
 set max_insertion [setting MAX_INSERTION_PS 350]
 set max_skew [setting MAX_SKEW_PS 80]
-set macro_count [setting MACRO_COUNT 7]
+set macro_count [setting MACRO_COUNT 9]
 set layout [file normalize [setting LAYOUT $root/build/mlsd/5_cts.odb]]
 set spef [setting SPEF ""]
 if {$corner ni $platform(corners)} {

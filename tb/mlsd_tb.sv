@@ -299,7 +299,7 @@ module mlsd_tb #(
 
     // A table build keeps est_ready low
     if (build_watch && !core_quiet && est_ready === 1'b1) begin
-      if (cycle - build_start < TABLE_CYCLES) begin
+      if (cycle - build_start < BUILD_CYCLES) begin
         fail($sformatf("est_ready high %0d cycles after a good estimate", cycle - build_start));
       end
       build_watch = 0;
@@ -962,7 +962,7 @@ module mlsd_tb #(
   endfunction
 
   // Runs
-  task automatic run_schedule(int order [$], int gap, int backlog);
+  task automatic run_schedule(int order [$], int gap, int backlog, int pause = 0);
     longint budget;
     budget = 0;
     foreach (order[i]) begin
@@ -977,18 +977,19 @@ module mlsd_tb #(
     foreach (order[i]) begin
       note($sformatf("sending packet %0d (%0d bits)", order[i], packet_size[order[i]]));
       send_packet(order[i], gap);
+      repeat (pause) @(posedge clk);
     end
     wait_decisions();
     backlog_limit = 0;
   endtask
 
-  task automatic run_stream(string name, int gap, int backlog);
+  task automatic run_stream(string name, int gap, int backlog, int pause = 0);
     int order [$];
     load_case(name);
     for (int p = 0; p < packet_size.size(); p++) begin
       order.push_back(p);
     end
-    run_schedule(order, gap, backlog);
+    run_schedule(order, gap, backlog, pause);
   endtask
 
   task automatic test_workload();
@@ -1008,8 +1009,9 @@ module mlsd_tb #(
     int first;
     int entry;
 
-    // 512-bit packets at the slowest rate that the input rule allows
-    run_stream("b2b512", packet_gap(512), 0);
+    // Send 512-bit packets as fast as the input rule allows, 26 cycles a word
+    // and the rest of the table period after each packet
+    run_stream("b2b512", TABLE_CYCLES / 512, 0, TABLE_CYCLES - 512 * (TABLE_CYCLES / 512));
     report_figure("cycles_per_bit_512", 1, 3, packet_size[1] + packet_size[2], 0.0);
     check_counters(32'd0);
     expect_register(ADDR_OVERFLOW_COUNT, 0, "OVERFLOW_COUNT");

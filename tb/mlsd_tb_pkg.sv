@@ -13,8 +13,9 @@ package mlsd_tb_pkg;
   // Data slots held ahead of decoding when the packet buffer is full
   localparam int BUFFER_SLOTS = 1024;
 
-  // Cycles of one table build
-  localparam int TABLE_CYCLES = 13312;
+  // Cycles of one table build, and between tables in back-to-back traffic
+  localparam int BUILD_CYCLES = 13338;
+  localparam int TABLE_CYCLES = 13344;
 
   // Ring operations
   localparam logic [2:0] OP_READ = 3'd0;
