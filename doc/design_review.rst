@@ -4,8 +4,10 @@ Design review
 The plan of mlsd was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was shown with a failing case.
 The plan was then fixed. A second set of cases (S1 to S6) came from a later
-reading of the plan and the requirements. Each row names the test or run that
-covers it. Bench runs are named by their ``+test`` argument.
+reading of the plan and the requirements, and a third (R14 to R18) from the
+review of plan revision 2, which moved the design from eight to twelve lanes.
+Each row names the test or run that covers it. Bench runs are named by their
+``+test`` argument.
 
 First review
 ------------
@@ -32,7 +34,7 @@ First review
    * - R3
      - The decision register loads four bits every cycle, so the survivor write data change at the write edge and the write-data hold relaxation is false there.
      - medium
-     - A 128-bit survivor write register loaded once per bit and written within 32 cycles. Every SRAM write register loads only in a cycle without a write strobe.
+     - A 128-bit survivor write register loaded once per bit and written within the next bit period (22 cycles with twelve lanes). Every SRAM write register loads only in a cycle without a write strobe, and in test mode no SRAM is strobed (R17).
      - assertion in each SRAM wrapper that write data never change at an edge that samples a write strobe, active in every bench run; sign-off hold at FF on all SRAM pins
    * - R4
      - A second ring request for this node, one ring cycle after the first, arrives while the first is still crossing into ``clk``. The outcome is undefined.
@@ -40,9 +42,9 @@ First review
      - The later request is replaced in its own slot by a busy response.
      - run ``ring``
    * - R5
-     - A table takes 13,312 cycles, not 12,300. Back-to-back 256-bit packets at 20 Mbit/s grow the backlog by about 61 bits a packet and overflow the buffer after about 12 packets.
+     - A table takes 512 x 26 = 13,312 multiply-accumulate cycles, not 12,300. Back-to-back 256-bit packets at 20 Mbit/s grow the backlog by (13,344 - 256 x 42) / 42, about 62 words a packet with the measured table period, and overflow the buffer after about 12 packets.
      - medium
-     - 13,312 cycles stated, an input contract of at most one word per 8 cycles and on average no faster than decoding, 512 bits as the shortest back-to-back packet, and a defined overflow that keeps the pairing.
+     - The build time stated, measured as a table period of 13,344 cycles in back-to-back traffic (R15), an input contract of at most one word per 8 cycles and on average no faster than decoding (made a rule per packet by R15), 512 bits as the shortest back-to-back packet, and a defined overflow that keeps the pairing.
      - runs ``b2b512`` (no overflow) and ``overflow`` (flag, counter, pairing of later packets)
    * - R6
      - Estimates have no framing and pair by count. A core reset after beat 3 leaves every later estimate three beats off, and a reset between an estimate and its packet pairs every later packet with a neighbour's estimate.
@@ -68,12 +70,12 @@ First review
      - The flush made 512-bit packets miss the 32.3 cycles-per-bit goal when the next packet waited for it.
      - medium-low
      - The next packet's add-compare-select overlaps the flush, and survivor writes take the SRAM port ahead of traceback reads.
-     - run ``workload`` (``FIGURE cycles_per_bit``, goal at most 32.3) and run ``b2b512`` (``FIGURE cycles_per_bit_512``, recorded)
+     - run ``workload`` (``FIGURE cycles_per_bit``, at most 22.01 since R18) and run ``b2b512`` (``FIGURE cycles_per_bit_512``, recorded, 26.062)
    * - R11
      - A drop fed at every M7 strap shows little of the lateral M7 drop, while the top reaches the straps only from outside the block.
      - medium
-     - Limit kept at 2.5% at the block's M7 pins, M7 straps full height at a pitch the top continues, and the end-fed drop reported to the top. See also S3.
-     - sign-off ir at the block pins; own end-fed drop run in the integration notes
+     - Limit kept at 2.5% at the block's M7 pins, M7 straps full height at a pitch the top continues. Since revision 2 the pins are the strap ends, so sign-off judges the end feed (R14).
+     - sign-off ir at the block pins (R14)
    * - R12
      - The kit's models of two SRAMs OR each write into the old word, and the third has none, so simulations would not match the SRAMs.
      - medium
@@ -82,7 +84,7 @@ First review
    * - R13
      - The cell ceiling of 100,000 lets a 150,000-cell netlist pass, insertion delay and skew are not in the limits, and the throughput goal would stay at 32.3 with twelve lanes.
      - medium
-     - Kept as specified. The instance count is tracked against 50,000 in the run records, insertion delay and skew are measured by the project's own clock script, and the goal is re-locked if the lane count changes.
+     - Kept as specified. The instance count is tracked against 50,000 in the run records, insertion delay and skew are measured by the project's own clock script, and the goal is re-locked if the lane count changes. With twelve lanes it is 22.01 (R18).
      - instance count at every synthesis in the run records; own clock script in ``make signoff``
 
 Second reading
@@ -110,8 +112,8 @@ Second reading
    * - S3
      - The 2.5% drop is checked with the M7 straps fed along their full height, which the die cannot provide once M8 and M9 are removed.
      - medium
-     - Open. The limit is the specification's and is judged at the block's M7 pins (0.65%). Fed at the strap ends the drop is 16.4%, and 2.5% would need about 22 um of M7 per rail, beyond the 20% track budget, so the feed is a decision for the top.
-     - own end-fed drop run (``make ir-end-fed``, run r09); listed in ``signoff/pending``
+     - Closed by R14. The eight-lane layout met 2.5% at its M7 pins fed along their length (0.65%) and measured 16.4% fed at the strap ends (run r09). Since revision 2 the block's supply pins are the strap ends, and the straps are sized for that feed.
+     - sign-off ir with the pins at the strap ends (R14)
    * - S4
      - A short core reset during a ring access can fall between two ``ring_clk`` edges, and the ring node then waits for an acknowledge that never comes.
      - medium
@@ -127,3 +129,46 @@ Second reading
      - high
      - The specification fixes ``s0`` at mid-bit and ``s1`` at the end of the bit (section "Sampling instants").
      - model self-test with an independent modulator and a strong twelfth tap; run ``clipped``
+
+Revision 2
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R14
+     - The end-fed drop scales with P x H / (W x f). The twelve-lane straps were sized from the eight-lane end-fed drop of 16.4% at 78 mW (straps of 0.544 um every 12.8 um, f = 4.25% per rail) without the longer straps, 166 um against 140.4 um. At the assumed 50 mW, f = 15% per rail gives 16.4% x (50 / 78) x (196.5 / 233) x (4.25 / 15) = 2.51% without the length and 2.97% with the factor 166 / 140.4, above the limit. The 50 mW had no basis.
+     - high
+     - Straps sized from P x H / (W x f) at an estimated 55 mW, the eight-lane 37.9 mW measured with the workload's activity scaled by the bit rate (32 / 22). 2.0% is kept for M7 and 0.5% for the layers below, which gives 4.25% x (16.4 / 2.0) x (55 / 78) x (166 / 140.4) x (196.5 / 233) = 24.5%, about 25% of the M7 width per rail. M5 widened below. Supply pins at the strap ends. Drop checked on the first twelve-lane placement.
+     - sign-off ir with the block pins at the north and south strap ends at the workload's power, at most 2.5% per rail; the drop of the first twelve-lane placement in a run record; routed track use per layer (own track report)
+   * - R15
+     - "On average no faster than the decoder" (22 cycles a word) lets 512-bit packets run back to back at 22 cycles a word, while their tables follow each other every 13,344 cycles, 26.06 cycles a bit. A packet arrives in 512 x 22 = 11,264 cycles but holds the decoder for 13,344, so the backlog grows by (13,344 - 11,264) / 22 = 94.5 words a packet. From the 607 words of the first table period it passes 1,024 in the sixth packet (607 + 5 x 94.5 = 1,080).
+     - medium
+     - A rule per packet with the measured table period of 13,344 cycles (the builder's 13,338 busy cycles and the six beats of the next estimate): an L-bit packet together with the gap before the next one averages at least max(22, 13,344 / L) cycles a word. For 512-bit packets that is 26 cycles a word with 32 cycles more between packets. The plan's 13,312 counted the multiply-accumulate cycles only.
+     - run ``b2b512`` (512-bit packets at 26 cycles a word with 32 cycles between packets, no drop); the rule in "Interface of mlsd", section "Samples"
+   * - R16
+     - The north C row overlapped columns A and B, which were placed at mid-height in a 166 um core, and a 30 um channel between C0 and C1 put C1 0.5 um into column B.
+     - medium
+     - Columns A and B lowered below the C row, which sits at the top with its channel. Positions re-derived from the LEF.
+     - floorplan check script (no overlap, halos, orientations, pin sides); global-route overflow at the pin fields in the run record
+   * - R17
+     - The write-data hold relaxation rests on no data change at a write strobe, but in scan shift every flip-flop changes on every edge, strobes included.
+     - medium
+     - Each SRAM wrapper holds chip enable inactive while ``test_mode`` is high, so no SRAM is strobed in test mode.
+     - scan shift simulation (no SRAM strobed in test mode); sign-off hold in ``shift`` at FF
+   * - R18
+     - A throughput limit of 22.2 passes a decoder that loses up to (22.2 - 22) x 2,048 / 2 = 204 cycles a 1,024-bit packet. A sustained source at 22 cycles a word turns this into 204 / 22 = 9.3 more words of backlog a packet, which fill the 1,024 - 607 = 417 free slots after about 45 packets, far beyond a four-packet run.
+     - low
+     - Limit 22.01. A packet boundary costs no decode cycles, as the specification states (section "Throughput").
+     - run ``workload`` (``FIGURE cycles_per_bit`` at most 22.01) and the bench's check of the boundary cost
+   * - size
+     - The eight-lane layout routed to 38,602 cells against the planned size of about 50,000.
+     - low
+     - The lane count (8 to 12) is set to the one nearest that size: twelve, projected at about 49,000 routed cells. ``LANES`` stays a parameter, and 8 still builds. From the same RTL twelve lanes synthesized to 45,209 instances and eight lanes to 34,824 (run r10), and the first twelve-lane placement had 53,603 cells with its taps (run r11).
+     - synthesis counts of both lane settings from the same RTL in the run table

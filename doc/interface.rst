@@ -57,8 +57,29 @@ has ``smp_eop`` high. One word may carry both, which gives a packet of one bit.
 The source must keep to these rules:
 
 - at most one word in any 8 consecutive cycles (one converter clock);
-- on average no more than one word per 32 cycles, the decoding rate;
+- an L-bit packet together with the gap before the next packet must average
+  at least ``max(22, 13,344 / L)`` cycles a word, that is, the first words of
+  two consecutive packets must be at least ``max(22 L, 13,344)`` cycles apart;
 - an estimate for every packet, in the same order as the packets.
+
+The 22 is the decoder's bit period and 13,344 the period of the reference
+tables in back-to-back traffic (see "Decoding rate" below). With ``LANES`` = 8
+the bit period is 32 cycles, and 32 takes the place of 22 in the rule. The
+table gives the fastest regular spacing for some packet lengths, in whole
+cycles a word, with the rest of the period as a pause after the packet:
+
+============== ============== ================ ==================================
+packet (bits)  cycles a word  pause (cycles)   first words of two packets apart
+============== ============== ================ ==================================
+607 or more    22             none             ``22 L`` cycles
+606            22             12               13,344 cycles
+512            26             32               13,344 cycles
+256            52             32               13,344 cycles
+64             208            32               13,344 cycles
+============== ============== ================ ==================================
+
+512 bits is the shortest packet for back-to-back traffic. Shorter packets,
+down to 64 bits, are decoded when the source leaves the gaps of the rule.
 
 The block handles a broken rule as follows.
 
@@ -90,14 +111,14 @@ tap ``2k`` in ``tap_a`` and tap ``2k+1`` in ``tap_b``, and beat 5 has
 high at a rising edge of ``clk``.
 
 ``est_ready`` is high while the reference builder can take an estimate: the
-next table pair in order is free and no table is being built. It falls after
-the last beat of a good estimate and stays low until that table is built and
-the other pair is free.
+next table bank in order is free and no table is being built. It falls after
+the last beat of a good estimate and stays low for at least 13,338 cycles,
+until that table is built and the other bank is free.
 
 ======================================================== ======================================================================
 event                                                    outcome
 ======================================================== ======================================================================
-``est_last`` on beat 5                                   good estimate; its table is built into the next pair
+``est_last`` on beat 5                                   good estimate; its table is built into the next bank
 ``est_last`` on beat 0 to 4                              the estimate ends there and is bad; the next beat is beat 0 of a new estimate
 beat 5 without ``est_last``                              the estimate is bad; every beat up to and including the next ``est_last`` belongs to it
 ======================================================== ======================================================================
@@ -121,6 +142,31 @@ is held, unchanged, until ``dec_ready`` is high at a rising edge. ``dec_ready``
 may stay low for as long as the specification's hold-off allows without loss
 of data (section "Stall chain"). Beyond that the packet buffer overflows, with
 the outcome given under Samples.
+
+Decoding rate
+-------------
+
+The decoder takes one bit every 22 ``clk`` cycles (32 with ``LANES`` = 8),
+38.2 Mbit/s at 840 MHz. The reference builder is busy 13,338 cycles with each
+table and takes the six beats of the next estimate only when it is idle, so
+in back-to-back traffic the tables follow each other every 13,344 cycles. The
+table of a packet is built while the packet before it decodes.
+
+A packet boundary costs no decode cycles: the first bit of a packet issues in
+the cycle after the last bit of the packet before it. This holds when the
+packet's table is built and its first words are buffered, and while
+``dec_ready`` does not hold the decoder back. A boundary costs more only when
+the table is not ready (the packet before it was shorter than 607 bits, or its
+estimate came late), when the packet's words have not yet arrived, when the
+traceback's job slot is busy (possible only with packets shorter than 64
+bits), or when ``dec_ready`` has held the stall chain. The derivation is in
+the specification, section "Throughput".
+
+The bench's workload run checks the rate. It sends four 1,024-bit packets back
+to back at one word per 22 cycles and prints ``FIGURE cycles_per_bit``, the
+``clk`` cycles between the first decision beats of the second and the fourth
+packet divided by 2,048. The figure must be at most 22.01, so the decoder may
+lose no more than about 20 cycles over the two packet boundaries in between.
 
 Register ring
 -------------

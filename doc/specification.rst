@@ -9,10 +9,11 @@ decisions to the LDPC decoder. The die carries eight of these detectors. Each
 is hardened flat in ASAP7 on a seven-layer stack (M1 to M7) and runs at
 840 MHz, eight times the 105 MHz converter clock.
 
-The ports, protocols and registers are given in the interface description
-(``interface.rst``). This page defines the arithmetic, which the reference
-model under ``model/`` follows bit for bit, and derives the sizes and margins
-of the design.
+The detector is built from ``LANES`` branch-metric lanes, a parameter of the
+top. The layout is signed off with twelve lanes, and eight lanes still build.
+The ports, protocols and registers are given in "Interface of mlsd". This page
+defines the arithmetic, which the reference model under ``model/`` follows bit
+for bit, and derives the sizes and margins of the design.
 
 Signal model
 ------------
@@ -139,23 +140,60 @@ bits     field        format
 Layout
 ~~~~~~
 
-The table lives in the reference store, four 64x256 SRAMs in two pairs. Pair
-``k`` holds column A (``A0`` or ``A1``) and column B (``B0`` or ``B1``). Word
-``{p, c}`` (parity in bit 5, ``c`` from 0 to 31) of column A holds the four
-entries of butterfly ``2c`` and the same word of column B those of butterfly
-``2c+1``. Within a word, lane ``l`` (0 to 3) takes bits ``[64l+63:64l]``, which
-is the branch with old-state bit ``s[6] = l[1]`` and new bit ``b = l[0]``.
-Column A feeds lanes 0 to 3 and column B lanes 4 to 7.
+The table lives in the reference store, six 64x256 SRAMs
+(``fakeram7_64x256``) that form two banks of three columns. Bank 0 is ``A0``,
+``B0`` and ``C0``, bank 1 is ``A1``, ``B1`` and ``C1``. The banks work as a
+ping-pong pair: one feeds decoding while the next packet's table fills the
+other. A word holds the four entries of one butterfly. The builder writes the
+word of butterfly ``j`` and parity ``p`` into column ``j mod 3`` at row
+``22 p + j div 3``. Within a word, entry ``l`` (0 to 3) takes bits
+``[64l+63:64l]``, which is the branch with old-state bit ``s[6] = l[1]`` and
+new bit ``b = l[0]``. Column A feeds lanes 0 to 3, column B lanes 4 to 7 and
+column C lanes 8 to 11: entry ``l`` of column ``m`` (0 for A, 1 for B, 2 for
+C) goes to lane ``4m + l``.
+
+A table takes rows 0 to 43 of each SRAM, 22 rows a parity, and rows 44 to 63
+are unused. Butterfly 63 is the last word of column A in each parity (row
+``22 p + 21``), so rows 21 and 43 of columns B and C are never written.
+
+With ``LANES`` = 8 the store has columns A and B only (four SRAMs). The word
+of butterfly ``j`` then goes to column ``j mod 2`` at row ``32 p + j div 2``,
+and a table fills all 64 rows.
 
 Build time
 ~~~~~~~~~~
 
 The builder has one complex multiply-accumulate and uses it 26 times per
 entry: 12 products for ``ref0``, 12 for ``ref1`` and one for each half of the
-energy. A table thus takes ``512 x 26 = 13,312`` cycles plus the pipeline
-latency, or 15.8 us at 840 MHz. The builder collects the four entries of a
-word in a write register and writes the word in a later cycle, so the write
-data never change at a write strobe.
+energy. The 512 entries of a table take ``512 x 26 = 13,312``
+multiply-accumulate cycles. The energy of an entry is computed in the pass of
+the next entry, so the builder runs one more pass (entry 512), which computes
+the energy of entry 511 and drains the four-stage pipeline. The builder is
+therefore busy ``513 x 26 = 13,338`` cycles per table, and ``est_ready`` stays
+low for at least that long after the last beat of a good estimate. The
+builder takes the six beats of the next estimate only when it is idle, one a
+cycle, so in back-to-back traffic, with the next estimate waiting, the tables
+follow each other every
+``13,338 + 6 = 13,344`` cycles (15.9 us at 840 MHz), whatever the number of
+lanes. The bench's b2b512 run measures this period (section "Packet
+boundary").
+
+The figure of 13,312 cycles in the plan counted the multiply-accumulate cycles
+only. The input rule, the packet boundary and the hold-off in this
+specification use the measured period of 13,344 cycles.
+
+Table writes
+~~~~~~~~~~~~
+
+The builder collects the four entries of a word in its word register. When
+the word is complete, its data (256 bits) and row (6 bits) are loaded into
+the write registers of its column, and the write strobe follows one cycle
+later. Each column has a set of write registers with a separate clock gate,
+placed beside the column's write fields. They are the write-data registers of
+the column's two SRAMs, and the builder's word register is not. A column is
+loaded again one word (``4 x 26 = 104`` cycles) later at the earliest, which
+happens when butterfly 63 of parity 0 and butterfly 0 of parity 1 both go to
+column A. The write data therefore never change at a write strobe.
 
 Branch metrics
 --------------
@@ -219,10 +257,35 @@ Schedule and in-place addressing
 The add-compare-select is serialized over the butterflies of a bit, as in the
 serial Viterbi decoder of "Performance Test of Viterbi Decoder for Wideband CDMA
 System" (section III), with the metrics in storage that the butterflies read
-and write back. With eight lanes two butterflies run per cycle, and bit ``n``
-takes 32 cycles.
-In cycle ``c`` (0 to 31) of the bit, the reference store reads word
-``{n mod 2, c}`` of the active pair, and butterflies ``2c`` and ``2c+1`` run.
+and write back. Four lanes serve one butterfly, so ``COLUMNS = LANES / 4``
+butterflies run per cycle and a bit takes ``ceil(64 / COLUMNS)`` cycles, which
+is ``ceil(256 / LANES)``:
+
+======= ======= ================= ============== ===================
+lanes   columns cycles a bit      ACS units      rate at 840 MHz
+======= ======= ================= ============== ===================
+12      3       22                6              38.2 Mbit/s
+8       2       32                4              26.25 Mbit/s
+======= ======= ================= ============== ===================
+
+With twelve lanes, in cycle ``c`` (0 to 21) of bit ``n`` the reference store
+reads row ``22 n[0] + c`` of the active bank, 768 bits over the three columns.
+Column A gives the four entries of butterfly ``3c`` to lanes 0 to 3, column B
+those of butterfly ``3c+1`` to lanes 4 to 7, and column C those of butterfly
+``3c+2`` to lanes 8 to 11. The 64 butterflies take 21 full cycles and a 22nd
+in which only butterfly 63 of column A is valid, and lanes 4 to 11 are idle.
+Each lane group sends its four 12-bit branch metrics (48 bits) to the two
+add-compare-select units of its butterfly. Unit ``u = 2h + b`` (0 to 5) takes
+column ``h`` and makes new state ``{3c + h, b}``. The lane groups sit far
+apart in the floorplan, so the bit's received sample, the energy of that
+sample and ``metric_shift`` have one copy per lane group, and all copies load
+in the same cycle.
+
+The running best state of a bit is kept as the cycle ``c`` and the unit ``u``
+of the best metric so far. Within a cycle the lowest unit among the best
+wins, and a later cycle replaces the running best only with a strictly better
+metric, which gives a tie to the lower state number. The pair is turned into
+the state number ``6c + u`` only on its way to the traceback.
 
 The metrics live in 128 flip-flop words. State ``s`` of the metrics after bit
 ``n - 1``, which bit ``n`` reads, is held at location ``rotr7(s, n mod 7)``
@@ -230,24 +293,35 @@ The metrics live in 128 flip-flop words. State ``s`` of the metrics after bit
 each packet. A butterfly writes its two new metrics into the two locations that
 it read, because ``rotr7({j,b}, n+1) = rotr7({b,j}, n)``.
 
-Add-compare-select takes two cycles from the metric read to the write-back: a
-location written in cycle ``t`` is read correctly from cycle ``t + 2``. Listing
-every location over the seven rotations gives the shortest distance from a
-location's read in bit ``n`` to its read in bit ``n + 1`` as 16 cycles with
-eight lanes and 11 with twelve, so no forwarding is needed. At a packet start
-the first bit ignores the stored metrics, so the restart of the rotation is no
-hazard either. The model's schedule check recomputes these distances, and the
-metric array has an assertion that no location is read before its write-back.
+Add-compare-select takes at most two cycles from the metric read to the
+write-back. Listing every location over the seven rotations gives the shortest
+distance from a location's read in bit ``n`` to its next read:
+
+======= ================ ==========================
+lanes   within a packet  across a packet restart
+======= ================ ==========================
+12      11 cycles        4 cycles
+8       16 cycles        5 cycles
+======= ================ ==========================
+
+Within a packet every read therefore follows the write-back of the previous
+bit, and no forwarding is needed. The first bit of a packet ignores the
+metrics that it reads, but its write must still land after the previous
+packet's write to the same location, which the 4 cycles across the restart
+ensure. The model's schedule check recomputes both distances (see "Reference
+model", section "In-place addressing"), and the metric array has an assertion
+that no location is read before its write-back.
 
 Survivor memory and traceback
 -----------------------------
 
-The four decisions of a cycle fill bits ``4c`` to ``4c+3`` of a 128-bit
-register, bit ``t`` for new state ``t``. At the end of the bit the register is
-copied to the survivor write register, which is written to the 256x128 SRAM
-within the next 32 cycles. A write takes the SRAM port ahead of a traceback
-read. The address is a bit counter ``g`` modulo 256 that runs on across
-packets from the core reset.
+The six decisions of cycle ``c`` fill bits ``6c`` to ``6c+5`` of a 128-bit
+decision register, bit ``t`` for new state ``t``, and cycle 21 fills bits 126
+and 127. At the end of the bit the register is copied to the survivor write
+register, which is written to the 256x128 SRAM within the next 22 cycles. The
+write register loads once a bit, so its data never change at a write strobe.
+A write takes the SRAM port ahead of a traceback read. The address is a bit
+counter ``g`` modulo 256 that runs on across packets from the core reset.
 
 The survivor memory follows the write, traceback-read and decode-read scheme
 of "FPGA Implementation of Viterbi Decoder" (sections 3.4.1 to 3.4.3), with
@@ -270,6 +344,23 @@ Blocks
 The decoded bits of a block come newest first. A 128-bit reversal buffer
 turns them round, and the decision port sends them oldest first, eight to a
 beat. The next packet's add-compare-select runs during the flush.
+
+Traceback rate
+~~~~~~~~~~~~~~
+
+The traceback reads one survivor word a cycle and steps once per word. A
+regular block needs 128 reads (64 trace steps and 64 decode steps) for every
+64 bits, and 64 bits take ``64 x 22 = 1,408`` cycles. The survivor write takes
+the port once in 22 cycles, so at most 7 writes fall into 135 cycles and the
+128 reads of a block finish within 135 cycles of port time, a tenth of the
+block period (9.6%). A flush reads at most 128 words and takes no longer.
+
+The traceback holds one block that runs and one job that waits. Job calls
+come every 64 bits in a packet and at its last bit, and the first call of a
+packet of 64 bits or more comes at least 64 bits (1,408 cycles) after the
+flush call of the packet before, while two blocks take at most about 270
+cycles. For packets of 64 bits or more, with ``dec_ready`` high, a bit never
+waits for the job slot.
 
 Packet buffer
 -------------
@@ -307,12 +398,14 @@ happen, because reads take priority and the write waits in its register.
 Packet sequencing
 -----------------
 
-Estimates fill table pairs in the order 0, 1, 0, 1 from the core reset, and
-packets take them in the same order. A packet starts decoding when its first
-slot is in the buffer and its pair holds a built table. A pair holding a bad
-estimate, or an empty packet meeting its pair, releases the pair without
+Estimates fill the table banks in the order 0, 1, 0, 1 from the core reset,
+and packets take them in the same order. A packet starts decoding when its
+first slot is in the buffer and its bank holds a built table. A bank holding a
+bad estimate, or an empty packet meeting its bank, releases the bank without
 decoding, and a packet paired with a bad estimate is drained from the buffer.
-A pair is released when the last bit of its packet has read it.
+A bank is released when the last bit of its packet has read it. The builder
+starts the next table in that bank as soon as it is released and the next
+estimate is in.
 
 Stall chain
 -----------
@@ -333,35 +426,72 @@ way:
 The longest lossless hold-off counts only the packet buffer and the
 decoder's input queue. With ``B`` data slots held ahead of decoding when
 ``dec_ready`` falls and a word every ``T`` cycles, the buffer overflows after
-``(1,024 - B) x T`` cycles. The largest backlog in back-to-back traffic is the
-table build of one packet, ``13,312 / T`` words. At 26 Mbit/s (``T`` = 32)
-that gives ``B = 416`` and a hold-off of at least 19,456 cycles (23 us). At
-20 Mbit/s (``T`` = 42) it gives ``B = 317`` and at least 29,694 cycles
-(35 us).
+``(1,024 - B) x T`` cycles. The largest backlog of a steady source in
+back-to-back traffic is the words that arrive during one table period,
+``B = 13,344 / T`` rounded up:
+
+============================= ======== ======= ============================
+source                        ``T``    ``B``   lossless hold-off
+============================= ======== ======= ============================
+full rate                     22       607     9,174 cycles (10.9 us)
+512-bit packets back to back  26       514     13,260 cycles (15.8 us)
+20 Mbit/s                     42       318     29,652 cycles (35.3 us)
+============================= ======== ======= ============================
+
+The full-rate figure is ``(1,024 - 607) x 22``. A source that sends a packet
+in a burst, at up to one word in 8 cycles, and then leaves the gap of the
+input rule holds a larger backlog and gets a shorter hold-off.
 
 Throughput
 ----------
 
-Add-compare-select takes 32 cycles a bit and runs without a gap from one bit to
-the next and from one packet to the next, provided the next packet's table is
-ready. With 840 MHz this is 26.25 Mbit/s against the product's 20 Mbit/s.
+Add-compare-select takes 22 cycles a bit, 38.2 Mbit/s at 840 MHz against the
+product's 20 Mbit/s, and runs without a gap from one bit to the next. A
+1,024-bit packet decodes in ``1,024 x 22 = 22,528`` cycles.
 
-The table for packet ``k + 1`` is built while packet ``k`` decodes. Back-to-back
-packets keep the decoder busy only if a packet lasts at least the build time,
-``13,312 / 32 = 416`` bits at 26 Mbit/s and 317 bits at 20 Mbit/s. The
-shortest packet for back-to-back traffic is set at 512 bits. Shorter packets,
-down to one bit, are decoded when the source leaves gaps.
+Packet boundary
+~~~~~~~~~~~~~~~
+
+A packet boundary costs no decode cycles. The first bit of the next packet
+issues in the cycle after the last bit of the previous packet, provided that:
+
+- the next packet's bank holds its built table;
+- the next packet's first words are in the decoder's input queue;
+- the stall chain does not hold, that is, ``dec_ready`` has left room in the
+  reversal buffer and the traceback's job slot is free.
+
+A boundary costs more only when one of these fails, and then by the cycles
+until it holds. The table is the usual cause. The table for packet ``k + 1``
+is built while packet ``k`` decodes. Its bank is released by the last bit of
+packet ``k - 1``, just before packet ``k`` starts (see "Packet sequencing").
+The builder then takes the six beats of the waiting estimate and builds for
+13,338 cycles, so the table is ready 13,344 cycles after packet ``k`` starts,
+the table period of section "Build time". Packet ``k`` lasts ``22 L``
+cycles, so back-to-back packets decode at the full rate only if they are at
+least 607 bits long (``13,344 / 22 = 606.5``). At 20 Mbit/s (42 cycles a
+word) 318 bits suffice (``13,344 / 42 = 317.7``). The input rule of
+"Interface of mlsd", section "Samples", keeps the source within these limits.
+512 bits is the shortest packet for back-to-back traffic, which then comes at
+26 cycles a word with 32 cycles more between packets
+(``512 x 26 + 32 = 13,344``). Shorter packets, down to 64 bits, are decoded
+when the source leaves gaps. The traceback's job slot is always free in time
+for packets of 64 bits or more (section "Traceback rate").
 
 The bench's workload run sends four 1,024-bit packets back to back at one word
-per 32 cycles and reports ``FIGURE cycles_per_bit``: the cycles between the
-first decision beats of the second and the fourth packet, divided by 2,048.
-It must be at most 32.3.
+per 22 cycles and reports ``FIGURE cycles_per_bit``, the cycles between the
+first decision beats of the second and the fourth packet divided by 2,048. It
+must be at most 22.01, which allows ``(22.01 - 22) x 2,048 = 20.5`` cycles
+over the two packet boundaries in between. A looser limit would hide a
+decoder that loses cycles at every boundary, which a sustained source at 22
+cycles a word turns into a slow overflow of the packet buffer.
 
-References
-----------
-
-- "FPGA Implementation of Viterbi Decoder", section 3.4 (traceback read, decode read, writing new data, survivor path memory).
-- "Performance Test of Viterbi Decoder for Wideband CDMA System", sections II and III (decision butterfly, serial add-compare-select with state metrics in storage).
+The bench's b2b512 run sends six 512-bit packets at 26 cycles a word with a
+pause of 32 cycles after each, the fastest that the input rule allows, and
+checks that no word is dropped. Its ``FIGURE cycles_per_bit_512`` of 26.062
+is the table period over 512 bits (``13,344 / 512 = 26.0625``). After a core
+reset the same run sends four 608-bit packets at 22 cycles a word, just above
+the 607-bit limit, and checks that each boundary costs no cycles (``FIGURE
+cycles_per_bit_608`` of 22.000).
 
 Clocks, resets and modes
 ------------------------
@@ -386,6 +516,15 @@ level from the other side and only while the other side's synchronized reset
 flag shows it out of reset. The crossings and the asynchronous reset inputs
 are bounded by a maximum delay of 1.19 ns with no hold check.
 
+The write-data pins of every SRAM carry a one-cycle hold relaxation. Each
+SRAM's write data come from a write register that loads only in cycles
+without a write strobe at that SRAM (the packet buffer writer, the write
+registers of each reference column and the survivor write register), and an
+assertion in each SRAM
+wrapper checks this in every bench run. In scan shift every flip-flop changes
+at every edge, so each SRAM wrapper holds chip enable inactive while
+``test_mode`` is high, and no SRAM is strobed in test mode.
+
 Each domain has its own reset, synchronized in both assertion and release by
 ``reset_sync``, so every flip-flop is reset synchronously and every output
 changes only at a clock edge. In test mode the synchronizers are bypassed. The
@@ -398,63 +537,241 @@ Test and power
 Every functional flip-flop is replaced by a scan flip-flop after the
 floorplan, and the scan flip-flops are stitched by location after global
 placement into eight chains: chains 0 to 6 on ``clk``, balanced, and chain 7
-on ``ring_clk``. Only the reset synchronizers stay out of the chains. The ASAP7
+on ``ring_clk``, whose flip-flops sit in the ring node and register file in
+the north-east. Only the reset synchronizers stay out of the chains. The ASAP7
 scan flip-flop has no asynchronous reset, which is why every reset is
-synchronous. Clock gates are ICG cells whose test enable is ``scan_en``. There
-is one gate level: a gate each for the reference builder, the lanes and
-add-compare-select pipeline, the traceback and the sample writer, and gates
-over groups of metric entries.
+synchronous. Clock gates are ICG cells whose test enable is ``scan_en``, and
+every enable also holds the gate open while the core is in reset. There is one
+gate level, with 23 gates at twelve lanes (22 at eight):
+
+================================================ ======= ==============================================================
+instance                                         count   clocks, and open when
+================================================ ======= ==============================================================
+``reference_builder.builder_gate``               1       taps, multiply-accumulate pipeline and word register, while a table builds or a beat is accepted
+``reference_store.gen_write[c].load_gate``       3       write registers of column ``c``, in the cycle that loads them
+``packet_sequencer.pipeline_gate``               1       lanes and add-compare-select units, while a bit is in flight
+``path_metric_array.metric_group[g].gate``       16      metric entries ``8g`` to ``8g + 7``, in the cycle that writes one of them back
+``sample_buffer.writer_gate``                    1       sample writer, while a word arrives or is held, or a marker is pending
+``traceback.block_gate``                         1       traceback block logic, while a block runs or a job waits
+================================================ ======= ==============================================================
 
 Cells are LVT. Repair may use SLVT on at most 25% of the instances, and RVT is
 allowed.
 
+Verification
+------------
+
+Sign-off's mutant check draws mutants from the RTL and runs every bench run on
+each. A mutant that survives is answered with a better test or with a proof
+that no port can see it.
+
+Mutants that no port can see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants below survived the bench on the twelve-lane RTL. They are
+numbered as in the check's list, and each argument assumes the input rules of
+"Interface of mlsd".
+
+Mutant 0 inverts the reset value of ``release_settle`` in
+``packet_sequencer``, so it is 1 after a reset. Its only reader is the clear
+of ``pair_busy[release_settle_pair]``, which is the ``else`` arm of the set
+``if (((issue && first) || take_without_decode) && pair_next == 1'(pair))``,
+so the set has priority. ``release_settle_pair`` and ``pair_busy`` are both
+reset to 0. In the first cycle after the reset the clear therefore meets a
+flag that is already 0, or loses to the set. At the same edge
+``release_settle`` takes ``table_release``, which is 0 after the reset, and
+from then on the mutant and the design are the same.
+
+Mutant 18 sticks ``room_for_marker`` at 0 in ``empty_now = empty_packet &&
+pending_markers == 4'd0 && room_for_marker`` in ``sample_buffer``. With no
+marker pending, ``empty_packet`` needs ``!room_for_data`` (``committed`` above
+510) and ``room_for_marker`` needs ``committed`` at most 511, so
+``empty_now`` holds only for an empty packet that finds exactly one word free,
+the word kept for a marker. A word is taken with no marker pending only when
+no write is pending, and with no packet open no slot is open, so ``filled``
+is 511. The design loads the marker (``EMPTY_SLOT`` and a pad) into the write
+register at once. The mutant queues
+it instead (``pending_markers`` goes from 0 to 1), and in the next cycle
+``flush_marker = pending_markers != 4'd0 && !write_pending && !slot_open &&
+room_for_marker`` holds, so the same marker goes into the same word one cycle
+later. ``STATUS.overflow`` and ``OVERFLOW_COUNT`` follow ``empty_packet`` in
+the same cycle in both. The reader is at least 510 words behind that word, so
+it reads the marker in the same cycle in both. Its reads depend on
+``filled`` only through ``filled != 0``, and ``filled`` stays far above 0 in
+the few cycles in which the two differ. The next word comes at least 8 cycles
+after the one that opened the empty packet, when neither the design nor the
+mutant has a marker pending.
+
+Mutant 29 sticks the ``!rst_n`` term of ``metric_group[11].group_enable`` at
+1 in ``path_metric_array``, so the clock gate of metric entries 88 to 95 is
+always open. Every entry loads only under its own write bit (``if
+(entry_write[index]) entry[16*index +: 16] <= entry_data[16*index +: 16]``),
+and the gate of the design is open whenever one of these bits is set, so the
+extra edges reload nothing. The gate only saves power.
+
+Mutant 97 sticks the ``!rst_n`` term of the builder's gate enable ``building
+| accept | !rst_n`` at 0 in ``reference_builder``. The four pipeline tags are
+the only registers on the builder's gated clock that have a reset, and
+``result_ready`` and ``word_complete`` need a valid tag. A reset during a
+build finds the gate open at its first edge, because the enable is sampled
+before ``building`` clears, so the tags are reset as before. The last 12
+operations of a build (the ``ref1`` slots of entry 512) are invalid and the
+pipeline has four stages, so after a build the tags are invalid when the gate
+closes, and accepted beats outside a build issue invalid tags only. That
+leaves a reset before the builder's first use, which keeps the tags at their
+power-up values. A valid power-up tag can only pulse ``table_write`` into
+bank 0, because ``build_pair`` is reset to 0, and only until the first
+accepted beats of the first estimate have shifted the four stages, which is
+before that estimate's build starts. Bank 0 is read only once its first table
+is ready, and that build writes every row that a lane result is kept from,
+so no junk word reaches a port. From the start of zeros that the mutant
+check uses, the tags are invalid anyway.
+
+Mutant 103 sticks at 0 the write compare of port 0 against location 52
+(``write_location[7*port +: 7] == 7'(location)``, feeding metric group 6) in
+``path_metric_array``. Port 0 belongs to unit 0, which serves column A, that
+is butterfly ``j = 3c``, and the old state ``{0, j}``. It reads, and writes
+back one cycle later, location ``rotr7({0, j}, r)`` with ``r`` from 0 to 6.
+Location 52 equals ``rotr7(s, r)`` only for ``s = rotl7(52, r)``, which is
+52, 104, 81, 35, 70, 13 and 26 for ``r`` = 0 to 6. Those with ``s[6] = 0``
+give ``j`` = 52, 35, 13 and 26, none of them a multiple of 3. Port 0 therefore
+never writes location 52, and the compare is never true in a valid write.
+``python3 -m model.schedule --unused`` lists the 234 (location, port) pairs
+that are never written at twelve lanes, and location 52 is in the list of
+port 0. At eight lanes port 0 serves the even butterflies and does write
+location 52, so this proof holds for twelve lanes only.
+
 Floorplan
 ---------
 
-The block is one flat level, ``mlsd``. The core was sized from the
-synthesized area at 50% utilization (cells and macros over the core) and
-1.4:1 wide, and then frozen with the RTL. The synthesis at the freeze gave
-4,751 um2 of cells and 9,033 um2 of macros, so the core is 196.506 x
-140.400 um (3,639 sites by 520 rows), with a 1.08 um margin to a die of
-198.666 x 142.560 um. The numbers below are in um from the west edge of the
+The block is one flat level, ``mlsd``. The core is sized at 50% utilization
+(cells and macros over the core) and 1.4:1 wide, and is frozen from the
+twelve-lane synthesis. The eight-lane design synthesized to 33,185 instances
+and routed to 38,602 cells (run r09). Twelve lanes were projected at about
+42,000 instances after synthesis and, with the eight-lane ratio of
+38,602 / 33,185 = 1.16, about 49,000 cells after routing, against the planned
+50,000. With the write registers beside each reference column, twelve lanes
+synthesized to 45,209 instances and eight lanes to 34,824 from the same RTL
+(run r10), and the first twelve-lane placement has 53,603 cells with its taps
+(run r11).
+
+The macros take 12,146 um2:
+
+===================== =================== ======= ===========
+SRAM                  size (um)           count   use
+===================== =================== ======= ===========
+``fakeram_256x64``    16.72 x 42.0        2       packet buffer
+``fakeram7_64x256``   33.25 x 46.8        6       reference store
+``fakeram_256x128``   16.72 x 84.0        1       survivor memory
+===================== =================== ======= ===========
+
+For a first estimate the cells take about 7,200 um2, the eight-lane routed
+area of 5,677 um2 scaled by 49,000 / 38,602. Together with the macros at 50%
+that gives 38,700 um2 of core, about 233 x 166 um at 1.4:1 (4,312 sites by
+616 rows give 232.848 x 166.320 um). The outline keeps a 1.08 um margin to the
 die.
 
-The data flow runs from west to east, and the floorplan follows it in
-columns. The logic strips between the SRAM columns share the free width
-(96.57 um) in fixed proportions.
+Arrangement
+~~~~~~~~~~~
 
-============== ================= ================================================================
-region         x (um)            contents
-============== ================= ================================================================
-west           0 to 17.8         packet buffer SRAMs flush with the west edge, pins facing east
-west strip     17.8 to 31.3      sample writer and buffer control, reference builder in the north
-column A       31.3 to 64.6      A1 (orientation S) below A0 (FN), read fields meeting at the middle, pins facing east
-lanes 0 to 3   64.6 to 82.0      5 um keep-out at the pin field, lanes, column A read select
-centre         82.0 to 110.0     add-compare-select units and the metric array
-lanes 4 to 7   110.0 to 127.3    lanes and column B read select, 5 um keep-out at the pin field
-column B       127.3 to 160.6    B1 (FS) below B0 (N), pins facing west
-east strip     160.6 to 180.9    decision and survivor registers, traceback, decision port
-east           180.9 to 198.7    survivor SRAM flush with the east edge in the south-east corner, pins facing west
-============== ================= ================================================================
+The data flow runs from west to east, and the floorplan follows it:
 
-The keep-outs in front of the pin fields are cut out of the rows and blocked
-for placement: 5 um at the reference SRAMs, whose 521 signal pins fill every
-M4 track of their data groups, and 2 um at the other SRAMs. Every macro keeps
-an orientation that puts its pins on a vertical edge.
+============== ===================================================================
+region         contents
+============== ===================================================================
+west edge      packet buffer SRAMs, stacked, pins facing east
+west strip     sample writer and buffer control, reference builder in the north
+column A       A1 below A0, read fields meeting in the column's middle, pins facing east
+lanes 0 to 3   east of column A, with column A's read select
+centre         add-compare-select units and the metric array, where the three metric buses meet
+C row          C0 and C1 side by side along the north edge, pins facing each other across a channel that holds lanes 8 to 11
+lanes 4 to 7   west of column B, with column B's read select
+column B       B1 below B0, mirrored from column A, pins facing west
+east channel   survivor write register, traceback, reversal buffer and decision port, with the ring node and register file in the north-east
+east edge      survivor SRAM, pins facing west
+============== ===================================================================
+
+The reasons are these. Each column's 256-bit read bus runs straight into its
+lanes, and the three 48-bit metric buses of the lane groups meet at the metric
+array in the centre, which ``clk`` reaches from the south. Column C lies as a
+row along the north edge, so that lanes 8 to 11 sit north of the centre as
+lanes 0 to 3 and 4 to 7 sit west and east of it, and columns A and B are
+lowered below the C row. The two SRAMs of the C row face each other, so that
+both read buses end in the one channel. The reference builder in the
+north-west reaches all three columns. The ring node and register file sit in
+the north-east corner east of the C row, below the ring pins, and the
+survivor SRAM sits on the east edge next to the traceback.
+
+Every macro keeps an orientation that puts its pins on a vertical edge. The
+read field (``rd_out``) of ``fakeram7_64x256`` is at the south end of its pin
+edge in the LEF, so A0 (FN) and B0 (N) keep it low and A1 (S) and B1 (FS) turn
+it up, and the read fields of each column meet in its middle. C0 (FN) and C1
+(N) keep theirs low, next to the centre. Each ``fakeram7_64x256`` has its 521
+signal pins on M4 at a pitch of 48 nm in four groups along its 46.8 um edge,
+so it needs a 5 um keep-out in front of its pin field, cut out of the rows and
+blocked for placement. The other SRAMs keep 2 um. Stacked SRAMs stand two M4
+tracks apart.
+
+The first proposal below puts the macros in die coordinates (um from the
+south-west corner), from shares of 13% of the free width for the west and
+east strips, a 30 um channel in the C row (20 um for cells between the
+keep-outs) centred on the core, and a 5 um gap under the C row. These
+coordinates are replaced by those of the layout.
+
+============= ======= ================== ==================
+SRAM          orient  x                  y
+============= ======= ================== ==================
+packet, south FN      1.1 to 17.8        32.9 to 74.9
+packet, north FN      1.1 to 17.8        75.0 to 117.0
+A1            S       35.1 to 68.4       21.9 to 68.7
+A0            FN      35.1 to 68.4       68.8 to 115.6
+C0            FN      69.2 to 102.5      120.4 to 167.2
+C1            N       132.5 to 165.8     120.4 to 167.2
+B1            FS      166.7 to 200.0     21.9 to 68.7
+B0            N       166.7 to 200.0     68.8 to 115.6
+survivor      N       217.2 to 233.9     42.1 to 126.1
+============= ======= ================== ==================
 
 The sample pins sit on the west edge below the packet buffer and the estimate
 pins above it, near the builder. The decision pins sit on the east edge above
-the survivor SRAM. The ring pins are centred on the north edge. ``clk``,
-``rst_n`` and the test pins are on the south edge, ``clk`` at its middle, and
-each chain's scan pins under its own seventh of the edge.
+the survivor SRAM. The ring pins are on the north edge above the ring node,
+and the scan pins of chain 7 beside them, near its flip-flops. ``clk``,
+``rst_n`` and the other test pins are on the south edge, ``clk`` at its
+middle, and the scan pins of chains 0 to 6 each under their own seventh of
+the edge.
 
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 and M2 rails, M5 straps every 5.4 um over the rows and the
-macros (whose supply pins are on M4), M6 straps every 10.8 um and M7 straps,
-which are the block's supply pins. The M7 straps run the full height of the
-die at a pitch of 12.8 um, VSS at x = 1.68 + 12.8k um and VDD 0.64 um east of
-it, so the top can continue them. The M6 and M7 straps take 8.3% of the tracks
-of those layers (at most a fifth). Straps cross the reference SRAMs only in
-the gaps between their pin groups.
+The grid has M1 and M2 rails, M5 straps over the rows and the macros (whose
+supply pins are on M4), M6 straps, and M7 straps that run the full height of
+the block. Straps cross the reference SRAMs only in the gaps between their pin
+groups. M8 and M9 are removed, so the top's M7 straps continue the block's
+straps at the same pitch and offset, and the block's ``VDD`` and ``VSS`` pins
+are the M7 strap ends at the north and south edges only. Current enters each
+strap at its two ends.
+
+With the block's current ``I = P / VDD`` drawn evenly over the core, each of
+the ``W / p`` straps of a rail (pitch ``p``, width ``f p``) carries
+``I p / W`` and has a resistance of ``R_sheet H / (f p)``. A strap fed at both
+ends under an even load drops most at mid-height, by an eighth of its current
+times its resistance::
+
+    V = I x R_sheet x H / (8 x W x f)
+
+with ``H`` the strap length, ``W`` the core width, ``f`` the strap width over
+its pitch and ``R_sheet`` the sheet resistance of M7. The drop grows with
+``P x H / (W x f)``, so a taller block or a higher power needs a wider share
+of M7. Sign-off's drop check feeds each net at its pins, so with the pins at
+the strap ends it judges exactly this feed.
+
+The limit is 2.5% of ``VDD`` per rail, of which 2.0% is kept for M7 and 0.5%
+for the layers below. The M7 width per rail follows from the formula at the
+workload's power with ``V`` at 2.0% of ``VDD``, and the M5 straps are widened
+so that the layers below stay within their 0.5%.
+
+References
+----------
+
+- "FPGA Implementation of Viterbi Decoder", section 3.4 (traceback read, decode read, writing new data, survivor path memory).
+- "Performance Test of Viterbi Decoder for Wideband CDMA System", sections II and III (decision butterfly, serial add-compare-select with state metrics in storage).
