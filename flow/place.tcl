@@ -43,8 +43,11 @@ if {[file exists $hook]} {
 set block [ord::get_db_block]
 
 # Global placement
+# Spread cells where the router's estimate is crowded, because the metric
+# array's six read ports overflowed the global routes in the centre when
+# placed for timing alone.
 set place_density 0.65
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Stitch the scan chains
 scan_stitch $target(chains) $target(ring_chain)
