@@ -194,6 +194,10 @@ $(VIEW_FILES) &: $(BUILD)/views.hash
 		grep '^views:' $$log; \
 	done
 	@# Drop the writer's banner, so that the views name no tool
-	@sed -i -e '1{/generated-by/d}' $(VIEWS_DIR)/mlsd.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mlsd_$(corner).lib)
+	@sed -i -e '1{/generated-by/d}' $(VIEWS_DIR)/mlsd.lef $(foreach mode,func shift,$(VIEWS_DIR)/mlsd_$(mode).sdc) \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mlsd_$(corner).lib)
+	@# Say in each timing model that the SRAM arcs rest on typical-only views
+	@sed -i -e '0,/^  comment : "";/s//  comment : "Arcs through the SRAMs rest on their typical-only models, derated by 10%, and are estimates.";/' \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mlsd_$(corner).lib)
 
 views: $(VIEW_FILES)

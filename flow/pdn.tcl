@@ -127,11 +127,10 @@ foreach blockage $grid_blockages {
 }
 
 # Make the supply pins at the strap ends
-# Each M7 strap gets a pin over its last stretch at the north and at the
-# south edge, from the die edge to the core edge, and nowhere else, because
-# that is where the top's straps join it.
+# Each M7 strap gets a pin on the die edge at its north and its south end,
+# as wide as the strap and one least M7 width deep, and nowhere else,
+# because that is where the top's straps abut it.
 set die [$block getDieArea]
-set core [$block getCoreArea]
 set m7 [$tech findLayer M7]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -141,6 +140,9 @@ foreach net_name {VDD VSS} {
     }
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
     set ends 0
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
@@ -150,7 +152,8 @@ foreach net_name {VDD VSS} {
             if {[$wire yMin] != [$die yMin] || [$wire yMax] != [$die yMax]} {
                 error "pdn: an M7 strap of $net_name does not run the full height"
             }
-            foreach {y0 y1} [list [$die yMin] [$core yMin] [$core yMax] [$die yMax]] {
+            set depth [$m7 getWidth]
+            foreach {y0 y1} [list [$die yMin] [expr {[$die yMin] + $depth}] [expr {[$die yMax] - $depth}] [$die yMax]] {
                 set pin [odb::dbBPin_create $bterm]
                 odb::dbBox_create $pin $m7 [$wire xMin] $y0 [$wire xMax] $y1
                 $pin setPlacementStatus FIRM

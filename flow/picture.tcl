@@ -7,7 +7,12 @@ source $flow_dir/platform.tcl
 platform_read_lefs
 read_def $::env(LAYOUT)
 
-# Draw the layout without the fillers, so that the macros, the logic strips
-# and the wires stand out at 800 pixels.
-save_image -width 800 -display_option {{Instances/Physical/Fill cell} false} $::env(IMAGE)
+# Draw the layout without the fillers and the supply grid, so that the
+# macros, the logic and the signal wires stand out. The M7 straps cover half
+# of the die and would hide the rest.
+set options {}
+foreach control {{Instances/Physical/Fill cell} Nets/Power Nets/Ground} {
+    lappend options -display_option [list $control false]
+}
+save_image -width 1000 {*}$options $::env(IMAGE)
 puts "picture: wrote $::env(IMAGE)"

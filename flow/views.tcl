@@ -111,12 +111,24 @@ switch $view {
                 }
             }
         }
+        # Name each port's interface by its prefix
+        set interfaces {smp_* samples est_* estimate dec_* decisions ring_* ring
+            clk clock rst_n clock test_mode test scan_* test}
         set channel [open $views/mlsd.pins w]
-        puts $channel "# port edge layer x_um y_um"
+        puts $channel "# port edge layer x_um y_um interface"
         foreach edge {north east south west} {
             foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
                 lassign $pin edge - name layer x y
-                puts $channel [format "%s %s %s %.3f %.3f" $name $edge $layer $x $y]
+                set interface ""
+                foreach {pattern label} $interfaces {
+                    if {$interface eq "" && [string match $pattern $name]} {
+                        set interface $label
+                    }
+                }
+                if {$interface eq ""} {
+                    error "views: port $name belongs to no interface"
+                }
+                puts $channel [format "%s %s %s %.3f %.3f %s" $name $edge $layer $x $y $interface]
             }
         }
         close $channel
