@@ -712,25 +712,27 @@ so it needs a 5 um keep-out in front of its pin field, cut out of the rows and
 blocked for placement. The other SRAMs keep 2 um. Stacked SRAMs stand two M4
 tracks apart.
 
-The first proposal below puts the macros in die coordinates (um from the
-south-west corner), from shares of 13% of the free width for the west and
-east strips, a 30 um channel in the C row (20 um for cells between the
-keep-outs) centred on the core, and a 5 um gap under the C row. These
-coordinates are replaced by those of the layout.
+The floorplan script derives the positions from the core size and the
+macros' LEF sizes: columns A and B sit 13% of the free width in from the
+packet buffer and the survivor SRAM, the C row is flush with the north edge
+with a 30 um channel (20 um for cells between the keep-outs) centred on the
+core, and columns A and B hang 5 um below it, rounded to whole rows. On the
+frozen outline the macros are placed as follows (die coordinates in um from
+the south-west corner, run r11).
 
-============= ======= ================== ==================
-SRAM          orient  x                  y
-============= ======= ================== ==================
-packet, south FN      1.1 to 17.8        32.9 to 74.9
-packet, north FN      1.1 to 17.8        75.0 to 117.0
-A1            S       35.1 to 68.4       21.9 to 68.7
-A0            FN      35.1 to 68.4       68.8 to 115.6
-C0            FN      69.2 to 102.5      120.4 to 167.2
-C1            N       132.5 to 165.8     120.4 to 167.2
-B1            FS      166.7 to 200.0     21.9 to 68.7
-B0            N       166.7 to 200.0     68.8 to 115.6
-survivor      N       217.2 to 233.9     42.1 to 126.1
-============= ======= ================== ==================
+============= ====== ================== ==================
+SRAM          orient x                  y
+============= ====== ================== ==================
+packet, south FN     1.080 to 17.800    31.632 to 73.632
+packet, north FN     1.080 to 17.800    73.728 to 115.728
+A1            S      34.506 to 67.756   18.936 to 65.736
+A0            FN     34.506 to 67.756   65.856 to 112.656
+C0            FN     67.068 to 100.318  117.456 to 164.256
+C1            N      130.302 to 163.552 117.456 to 164.256
+B1            FS     162.864 to 196.114 18.936 to 65.736
+B0            N      162.864 to 196.114 65.856 to 112.656
+survivor      N      212.834 to 229.554 40.800 to 124.800
+============= ====== ================== ==================
 
 The sample pins sit on the west edge below the packet buffer and the estimate
 pins above it, near the builder. The decision pins sit on the east edge above
@@ -768,7 +770,28 @@ the strap ends it judges exactly this feed.
 The limit is 2.5% of ``VDD`` per rail, of which 2.0% is kept for M7 and 0.5%
 for the layers below. The M7 width per rail follows from the formula at the
 workload's power with ``V`` at 2.0% of ``VDD``, and the M5 straps are widened
-so that the layers below stay within their 0.5%.
+so that the layers below share the vertical current.
+
+The straps were sized on an estimate of 55 mW, the eight-lane workload's
+37.9 mW scaled by the 32 / 22 rate, for a core of about 166 um by 233 um.
+With ``R_sheet`` = 0.401 ohm a square (M7 in sign-off's drop check), 2.0% of
+0.70 V asks for ``f`` = 0.0786 A x 0.401 x 166 / (8 x 233 x 0.014 V) = 0.20,
+which was rounded up to a quarter per rail for the layers below. The strap
+widths of M7 are steps of 0.128 um up to 0.544 um, so each rail has one strap
+of 0.544 um every 2.176 um, VSS and VDD 0.544 um apart, and the two rails
+take 52% of the M7 tracks. The M5 straps are 0.216 um wide every 5.4 um, the
+M6 straps 0.288 um every 10.8 um.
+
+The first twelve-lane layout (run r12) draws 51.7 mW in the workload,
+36.7 mW of it in the SRAMs. On its core of 163.35 um by 228.474 um, with the
+straps 165.51 um long, the formula gives ``V`` = 0.0739 A x 0.401 x 165.51 /
+(8 x 228.474 x 0.25) = 10.7 mV (1.53%) for M7. Sign-off's drop check gives
+16.0 mV (2.28%) on VDD and 15.6 mV (2.23%) on VSS. The rest of the drop, about
+0.75%, lies in the vias and lower layers, and most of it at the M4 supply
+pins of the two packet-buffer SRAMs, which sit at mid-height on the west
+edge. The drop peaks at mid-height, as the model predicts: the worst drop in
+the southern and the northern band of 16.5 um is 6.8 mV and 3.6 mV, against
+16.0 mV between 50 um and 100 um.
 
 References
 ----------

@@ -6,8 +6,8 @@ something. Setup figures are at SS 0.63 V 100 C in ``func`` with 5% OCV and
 36 ps of uncertainty, hold at FF, both as the named tool reported them (the flow up to r05, the sign-off command
 from r06 on). Before
 the clock tree the clocks are ideal. Area is the standard-cell area without
-the macros (9,033 um2). The record of each run is in the file that the last
-column names.
+the macros (9,033 um2 at eight lanes, 12,146 um2 at twelve from r10 on). The
+record of each run is in the file that the last column names.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +144,50 @@ column names.
      - 38,602
      - 5,677
      - ``r09_signoff_after_eco.rst``
+   * - r10
+     - f2444ac
+     - synthesis, eight and twelve lanes
+     - -169.1 ideal (estimate +35)
+     - -3,351 ideal
+     - 
+     - 
+     - 
+     - 34,824 and 45,209
+     - 5,005 and 6,497
+     - ``r10_lane_count.rst``
+   * - r11 run 1
+     - 434c839
+     - global route (stopped on overflow)
+     - 0 (+3.2 worst at placement)
+     - 0
+     - not timed
+     - 10 edges
+     - not routed
+     - 53,603 placed
+     - 7,549
+     - ``r11_first_placement.rst``
+   * - r11 run 2
+     - a4e361b
+     - global route of the placement
+     - -19.2 at placement
+     - -29.3
+     - not timed
+     - 1 edge before the tree, 0 in the flow
+     - not routed
+     - 53,661 placed
+     - 7,548
+     - ``r11_first_placement.rst``
+   * - r12
+     - a4e361b
+     - whole sign-off: FAIL (record only)
+     - 0 (+125.7 worst)
+     - 0
+     - +19.0
+     - 0
+     - 0
+     - 52,478
+     - 7,756
+     - ``r12_first_twelve_lane_signoff.rst``
 
 ``checks_seen_failing.rst`` records how each of the project's own checks was
 seen to fail on a bad input.
