@@ -175,8 +175,8 @@ finish: $(BUILD)/8_final.gds
 # Hand-off views, one session for each corner and mode
 VIEWS_DIR := $(BUILD)/views
 VIEWS_INPUTS = flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(BUILD)/8_final.odb $(BUILD)/8_final.v \
-	$(wildcard tools/hooks/views.tcl)
-VIEW_FILES := $(VIEWS_DIR)/mlsd.lef $(VIEWS_DIR)/mlsd.v $(VIEWS_DIR)/mlsd.pins \
+	$(BUILD)/8_final.gds $(wildcard tools/hooks/views.tcl)
+VIEW_FILES := $(VIEWS_DIR)/mlsd.gds $(VIEWS_DIR)/mlsd.lef $(VIEWS_DIR)/mlsd.v $(VIEWS_DIR)/mlsd.pins \
 	$(foreach mode,func shift,$(VIEWS_DIR)/mlsd_$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mlsd_$(corner).lib $(VIEWS_DIR)/mlsd_$(corner).spef)
 
@@ -193,6 +193,7 @@ $(VIEW_FILES) &: $(BUILD)/views.hash
 			$(PNR) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		grep '^views:' $$log; \
 	done
+	cp $(BUILD)/8_final.gds $(VIEWS_DIR)/mlsd.gds
 	@# Drop the writer's banner, so that the views name no tool
 	@sed -i -e '1{/generated-by/d}' $(VIEWS_DIR)/mlsd.lef $(foreach mode,func shift,$(VIEWS_DIR)/mlsd_$(mode).sdc) \
 		$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mlsd_$(corner).lib)

@@ -43,10 +43,10 @@ if {[file exists $hook]} {
 set block [ord::get_db_block]
 
 # Global placement
-# Spread cells where the router's estimate is crowded, because the metric
-# array's six read ports overflowed the global routes in the centre when
-# placed for timing alone.
-set place_density 0.65
+# Spread cells where the router's estimate is crowded, and keep the density
+# target at 0.60, because the metric array's six read ports overflowed the
+# global routes in the centre when placed for timing alone at 0.65.
+set place_density 0.60
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Stitch the scan chains

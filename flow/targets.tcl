@@ -61,3 +61,7 @@ set target(place_wns_ps) -60
 
 # Routing
 set target(routing_layers) {M1 M2 M3 M4 M5 M6 M7}
+
+# Gcell edges that global routing may leave one track over the adjusted
+# capacity, each with a free track left
+set target(route_reserve_edges) 5

@@ -46,8 +46,8 @@ were copies under ``build/`` and are not kept.
      - a constraint naming a missing port; the ``est_ready`` output delays removed; A0 forced to R0; macros overlapping; the survivor SRAM outside the core; a VSS pin left open; no SRAM grid connection
      - each stage stopped with exit 1 naming the fault (the off-grid macro was refused by the database itself, ODB-0359)
    * - global-route overflow count
-     - a log without the router's final congestion table
-     - ``route: no final congestion table``
+     - a log without the router's final congestion table; since r13 also a log with the router's free-track message removed, and one with six edges over the adjusted capacity
+     - ``route: no final congestion table``; ``route: test, overflow of 5 tracks without free tracks``; ``route: test, 6 gcell edges over the adjusted capacity by 6 tracks``
    * - model self-test
      - phase table row (-1, +1) changed from (3, 1) to (1, 3)
      - exit 1, 19 checks failed, noise-free packets with 14 to 232 bit errors
