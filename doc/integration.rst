@@ -2,94 +2,189 @@ Integration notes
 =================
 
 mlsd is hardened flat and delivered to the top as a macro with its own views.
-The die carries eight copies, one per antenna channel. This page gives what
-the top needs to place, connect, time and power a copy.
+The die carries eight copies, one per antenna channel. This page gives you
+what you need to place, connect, power, clock and test a copy. Every figure
+names the run of ``runs/`` that measured it.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/mlsd/views/`` from the final
-layout. The abstract, the timing models and the pin order of the signed-off
-layout are also kept in ``views/``, and sign-off holds them equal to the ones
-that ``make views`` writes. Each Liberty file comes from a session with one corner loaded, from an
-SDC without the port driving cell, so the clock-to-output of the fast view is
-its own.
+routed layout, and ``make finish`` writes the GDS. The abstract, the timing
+models and the pin order are also kept in ``views/``, and sign-off holds them
+equal to the ones that ``make views`` writes.
 
-======================= ==========================================================
+======================= ==============================================================
 file                    contents
-======================= ==========================================================
-``mlsd.lef``            abstract with pins, obstructions and the M7 supply straps
+======================= ==============================================================
+``mlsd.gds``            layout, a copy of ``build/mlsd/8_final.gds``, merged with the
+                        seven-layer KLayout layers; the SRAMs are black boxes
+``mlsd.lef``            abstract: size, signal pins, VDD and VSS pins at the M7 strap
+                        ends, obstructions on M1 to M7
 ``mlsd_SS.lib``         timing model at SS 0.63 V 100 C
-``mlsd_TT.lib``         timing model at TT
-``mlsd_FF.lib``         timing model at FF
+``mlsd_TT.lib``         timing model at TT 0.70 V 25 C
+``mlsd_FF.lib``         timing model at FF 0.77 V 0 C
 ``mlsd.v``              final netlist
 ``mlsd_CORNER.spef``    parasitics of the final layout, one file per corner
-``mlsd_func.sdc``       constraints of the ``func`` mode as the flow read them
+``mlsd_func.sdc``       constraints of the ``func`` mode, written out whole
 ``mlsd_shift.sdc``      constraints of the ``shift`` mode
-``mlsd.pins``           pin order: every port with its edge, layer and position
-======================= ==========================================================
+``mlsd.pins``           pin order: every port with its edge, layer, centre and interface
+``make_stack.tcl``      ``flow/stack/make_stack.tcl``, the stack script
+======================= ==============================================================
 
-The seven-layer technology is derived by ``flow/stack/make_stack.tcl`` from the
-installed kit. It removes M8, M9, V7, V8 and everything above them and keeps
-the rest. The top must run the same script, so that the block and the top
-share one technology LEF, one routing stack and one KLayout layer map.
+Each Liberty file comes from a session with one corner loaded, from the
+functional SDC without the port driving cell, so the clock-to-output of the
+fast view is its own and no driver delay is counted into the arcs. Arcs that
+pass through an SRAM rest on the SRAMs' typical-only models, derated by 10%,
+and are estimates, which the header comment of each Liberty file also says.
+The two SDC files stand alone: they name only ports and cells of the netlist
+and read no other file.
 
-Pins and edges
---------------
+Stack
+-----
 
-Samples and the channel estimate enter on the west edge, decisions leave on
-the east edge, the register ring passes along the north edge, and ``clk``,
-the resets and the test ports are on the south edge. ``mlsd.pins`` gives the
-exact order and positions. Each port expects a BUFx2_ASAP7_75t_R driver and a
-load of 10 fF, and the port budgets of the interface count from the mean clock
-arrival at the block's registers.
+The seven-layer technology is derived from the installed kit by
+``flow/stack/make_stack.tcl``. It removes M8, M9, V7, V8 and everything that
+names them (vias, via rules, RC settings, tracks, KLayout layers) and changes
+nothing else, so the kit's DRC and LVS decks still apply. Run it from the top
+with the kit folder, an output folder and the top layer::
+
+    tclsh flow/stack/make_stack.tcl $FLOW_HOME/platforms/asap7 build/stack M7
+
+The block and the top must share its technology LEF, routing layers and
+KLayout layer map.
+
+Outline and pins
+----------------
+
+The die is 230.634 x 165.510 um (38,172 um2) around a core of 228.474 x
+163.350 um, with a margin of 1.08 um (run r13). Samples and the channel
+estimate enter on the west edge, the samples below the packet buffer and the
+estimate above it. Decisions leave on the east edge above the survivor SRAM.
+The register ring and the scan pins of chain 7 sit on the north edge in the
+north-east corner. ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan
+pins of chains 0 to 6 are on the south edge, with ``clk`` at its middle.
+Signal pins are on M4 (west and east) and M5 (north and south).
+
+Every port expects a BUFx2_ASAP7_75t_R driver and a load of 10 fF. The port
+budgets count from the mean clock arrival at the block's registers:
+
+=========================== ================ ===========================
+interface                   clock            budget inside the block
+=========================== ================ ===========================
+samples (``smp_*``)         ``clk``          input 0.535 ns
+estimate (``est_*``)        ``clk``          input and output 0.595 ns
+decisions (``dec_*``)       ``clk``          input and output 0.475 ns
+register ring (``ring_*``)  ``ring_clk``     input and output 5.0 ns
+scan (``scan_*``)           shift clocks     5.0 ns in ``shift``
+=========================== ================ ===========================
 
 Power
 -----
 
-The supply pins are the M7 straps, which run the full height of the die at a
-pitch of 12.8 um, VSS at x = 1.68 + 12.8k um and VDD 0.64 um east of it. The
-top must continue them at the same pitch and offset. M8 and M9 are removed
-across the die, so the top reaches the straps only at the north and south ends
-of the block. The static drop is signed off at 2.5% per rail with the straps
-fed along their length. Fed at the ends alone, the drop is far larger (see
-"End-fed drop" below), so the top must feed the straps from its own M7 grid at
-both ends and keep its share of the drop budget small.
+The grid is fed only through the ends of its vertical M7 straps, because M8
+and M9 are removed across the die. Your M7 straps must continue the block's
+at the same pitch and offset, so that each strap abuts the block's strap at
+the north and the south edge:
 
-Clocks and resets
+============ ========= ========= ========================================
+net          width     pitch     strap left edges in the block (um)
+============ ========= ========= ========================================
+VSS          0.544 um  2.176 um  1.408 + 2.176 k, k = 0 to 104
+VDD          0.544 um  2.176 um  2.496 + 2.176 k, k = 0 to 104
+============ ========= ========= ========================================
+
+The block's VDD and VSS pins are exactly those strap ends: a pin 0.544 um
+wide and 0.032 um deep on the die edge at each end of each strap, 210 pins
+for each net, in the abstract as in the database. Current enters each strap
+at its two ends and runs up to half the block's height along M7.
+
+In the workload the block draws 51.9 mW at TT (run r13), 74 mA on each rail,
+so each of the 210 strap ends of a rail carries 0.35 mA on average, more
+over the SRAMs, which draw 36.7 mW of the total. Fed at those ends with an
+ideal supply, the block's static drop is 2.33% on VDD and 2.28% on VSS, worst
+at mid-height on the west edge at the pins of the packet-buffer SRAMs. The
+specification's 2.5% is judged at the block's pins, and your grid's drop up
+to the strap ends adds to it, so the chip's budget for a cell in the block is
+your drop at the block edges plus these figures.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge and reaches 7,895 sinks, nine
+of them SRAM clock pins, through 504 buffers and the 23 clock gates. Its
+insertion delay and skew inside the block, from the ``clk`` pin to every
+register and SRAM clock pin, are:
+
+======== ================ =========
+corner   insertion delay  skew
+======== ================ =========
+SS       298.6 ps         77.4 ps
+TT       216.8 ps         51.3 ps
+FF       171.8 ps         37.6 ps
+======== ================ =========
+
+Balance the resampler and the LDPC decoder to these figures (run r13, own
+clock tree check with the extracted parasitics). The latest sink at SS is
+the clock pin of SRAM B1, whose control pins sit at the south end of its
+column, far from the nearest leaf of the register tree, and the earliest a
+flip-flop of the reference store's read register. Sign-off's own figure,
+which leaves out the SRAM clock pins, is smaller. ``ring_clk`` is asynchronous
+to ``clk``, 100 MHz, and enters on the north edge among the ring pins. In
+scan shift both clocks run at 100 MHz.
+
+Resets
+------
+
+Each clock domain has its own reset (``rst_n`` for ``clk``, ``ring_rst_n``
+for ``ring_clk``), synchronized inside the block in assertion and release,
+so every output changes at a clock edge. The upstream channel estimator must
+be reset together with the core, because estimates and packets pair in order
+of arrival since the last core reset. A core reset alone empties the packet
+buffer, drops both tables and any partial estimate, ends the decision stream
+without ``dec_last`` and ignores samples until the next ``smp_sop``, while
+``est_ready`` and ``dec_valid`` stay low. A ring reset alone stops the ring
+node and leaves decoding running. A ring access in flight when either side
+resets ends with an error response or not at all, never with a stale access.
+
+Sources and sinks
 -----------------
 
-``clk`` must reach the block with an insertion delay inside the block of at
-most 350 ps and a skew of at most 80 ps, so that its port registers balance
-with the resampler and the LDPC decoder. ``ring_clk`` is asynchronous to
-``clk``. Both resets are synchronized inside the block in assertion and
-release. The upstream channel estimator must be reset together with the
-core, because estimates and packets pair in order of arrival since the last
-core reset.
+The interface document ("Interface of mlsd") gives the rules in full. In
+short:
 
-Source rules
-------------
+- A packet starts on an even bit of the resampler's precoder count and ends
+  with a known tail as long as the delay of the strongest channel tap.
+- Sample words come at most once every 8 cycles, and an ``L``-bit packet with
+  the gap before the next averages at least ``max(22, 13,344 / L)`` cycles a
+  word (22 for packets of 607 bits or more, 26 and 32 cycles more between
+  packets for 512 bits).
+- An estimate is six beats with ``est_last`` on the sixth.
+- The decoder sends one bit per 22 cycles at full rate (38.2 Mbit/s at
+  840 MHz), eight bits to a beat, and absorbs a ``dec_ready`` hold-off of
+  9,174 cycles at the full input rate without loss.
 
-The upstream resampler must start each packet on an even bit of its precoder
-count and must not send more than one sample word in 8 cycles, nor more than
-one word per 32 cycles on average. The last bits of a packet are decided on
-part of their energy, so the source must end a packet with a known tail as
-long as the delay of the strongest channel tap, in bits.
+Test
+----
 
-End-fed drop
-------------
+Full scan in eight chains. Chains 0 to 6 run on ``clk`` with 1,126 or 1,127
+flops each and chain 7 on ``ring_clk`` with 107 flops, all with inverting
+scan flops. ``test_mode`` is static: 1 bypasses the reset synchronizers, so
+that the tester drives the resets, and holds every SRAM's chip enable low, so
+no SRAM is strobed while the chains shift. ``scan_en`` selects the scan path
+in every flop and opens every clock gate. The own scan shift simulation of
+run r13 shifts 96 bits through every chain of the final netlist and sees no
+SRAM strobe.
 
-The static drop with the M7 straps fed only at their north and south ends is
-reported as information for the top by ``make ir-end-fed``. On the layout of
-run r09 it is 16.4% (VDD) and 15.9% (VSS) of 0.70 V at TT, at the worst cell
-near the middle of the die, with a rough activity of 0.1 (78 mW) rather than
-the workload's 38 mW. Scaled linearly to the workload it would be about 8%,
-an estimate rather than a run. The drop is almost all lateral along M7, whose sheet
-resistance is 0.4 ohm a square: a strap of 0.544 um over the 142.5 um height
-has 105 ohm, and with current drawn evenly along it the middle sits at an
-eighth of that times the strap's current. Holding 2.5% end-fed at the
-workload's power would need about 22 um of M7 width per rail, 11% of the die
-width for each, which exceeds the budget of a fifth of the M6 and M7 tracks.
-The top must therefore feed the straps at both ends from a strong M7 ring and
-count its own drop, or the plan must change the supply (a feed from above the
-block, or wider straps at the cost of signal tracks).
+What the block level does not check
+-----------------------------------
+
+- The SRAMs have no layout in the kit. DRC and LVS see only their LEF pins,
+  and their timing and power come from typical-only models, derated by 10%
+  for timing, so every figure that depends on them is an estimate.
+- The kit has no antenna rules, so no antenna check is made.
+- The drop is judged with the block's own pins as the feed. Your grid's drop
+  up to the block edges adds to the block's, so keep it within what the
+  specification leaves to the top.
+- Flat timing across the block boundary is left to the top, which times the
+  block by its Liberty files.

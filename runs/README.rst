@@ -188,6 +188,28 @@ record of each run is in the file that the last column names.
      - 52,478
      - 7,756
      - ``r12_first_twelve_lane_signoff.rst``
+   * - r13 run 1
+     - 752694f
+     - global route (stopped on overflow)
+     - 0 (+42.4 worst after the tree)
+     - 0
+     - +10.0 after the tree
+     - 10 edges
+     - not routed
+     - 54,185 after the tree
+     - 
+     - ``r13_route_margin.rst``
+   * - r13 run 2
+     - f1d7b28
+     - whole sign-off: PASS
+     - 0 (+56.6 worst)
+     - 0
+     - +18.7
+     - 1 edge by one track, with a free track
+     - 0
+     - 52,537
+     - 7,785
+     - ``r13_route_margin.rst``
 
 ``checks_seen_failing.rst`` records how each of the project's own checks was
 seen to fail on a bad input.
