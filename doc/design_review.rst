@@ -146,7 +146,7 @@ Revision 2
      - The end-fed drop scales with P x H / (W x f). The twelve-lane straps were sized from the eight-lane end-fed drop of 16.4% at 78 mW (straps of 0.544 um every 12.8 um, f = 4.25% per rail) without the longer straps, 166 um against 140.4 um. At the assumed 50 mW, f = 15% per rail gives 16.4% x (50 / 78) x (196.5 / 233) x (4.25 / 15) = 2.51% without the length and 2.97% with the factor 166 / 140.4, above the limit. The 50 mW had no basis.
      - high
      - Straps sized from P x H / (W x f) at an estimated 55 mW, the eight-lane 37.9 mW measured with the workload's activity scaled by the bit rate (32 / 22). 2.0% is kept for M7 and 0.5% for the layers below, which gives 4.25% x (16.4 / 2.0) x (55 / 78) x (166 / 140.4) x (196.5 / 233) = 24.5%, about 25% of the M7 width per rail. M5 widened below. Supply pins at the strap ends. Drop checked on the first twelve-lane placement.
-     - sign-off ir with the block pins at the north and south strap ends at the workload's power, at most 2.5% per rail; the drop of the first twelve-lane placement in a run record; routed track use per layer (own track report)
+     - sign-off ir with the block pins at the north and south strap ends at the workload's power, at most 2.5% per rail (run r13: 2.33% and 2.28% at 51.9 mW); the drop of the first twelve-lane placement in run r11; routed track use per layer (own track report)
    * - R15
      - "On average no faster than the decoder" (22 cycles a word) lets 512-bit packets run back to back at 22 cycles a word, while their tables follow each other every 13,344 cycles, 26.06 cycles a bit. A packet arrives in 512 x 22 = 11,264 cycles but holds the decoder for 13,344, so the backlog grows by (13,344 - 11,264) / 22 = 94.5 words a packet. From the 607 words of the first table period it passes 1,024 in the sixth packet (607 + 5 x 94.5 = 1,080).
      - medium
@@ -170,5 +170,5 @@ Revision 2
    * - size
      - The eight-lane layout routed to 38,602 cells against the planned size of about 50,000.
      - low
-     - The lane count (8 to 12) is set to the one nearest that size: twelve, projected at about 49,000 routed cells. ``LANES`` stays a parameter, and 8 still builds. From the same RTL twelve lanes synthesized to 45,209 instances and eight lanes to 34,824 (run r10), and the first twelve-lane placement had 53,603 cells with its taps (run r11).
+     - The lane count (8 to 12) is set to the one nearest that size: twelve, projected at about 49,000 routed cells. ``LANES`` stays a parameter, and 8 still builds. From the same RTL twelve lanes synthesized to 45,209 instances and eight lanes to 34,824 (run r10), the first twelve-lane placement had 53,603 cells with its taps (run r11), and the signed-off layout has 52,537 cells and 4,612 taps (run r13).
      - synthesis counts of both lane settings from the same RTL in the run table

@@ -210,6 +210,17 @@ record of each run is in the file that the last column names.
      - 52,537
      - 7,785
      - ``r13_route_margin.rst``
+   * - r14
+     - 6e125e2
+     - clean checkout, ``make signoff``: PASS
+     - 0 (+56.6 worst)
+     - 0
+     - +18.7
+     - 1 edge by one track, with a free track
+     - 0
+     - 52,537
+     - 7,785
+     - ``r14_clean_checkout.rst``
 
 ``checks_seen_failing.rst`` records how each of the project's own checks was
 seen to fail on a bad input.
