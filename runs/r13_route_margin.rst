@@ -107,9 +107,14 @@ clock pins at the far ends of the columns. The SRAMs are hung on the nearest
 leaf's feed net after the tree is built, and SRAM B1's nearest leaf is now
 42 um away, so its clock pin is the latest sink at SS (298.6 ps) while a
 flip-flop of the read register is the earliest (221.2 ps). The 77.4 ps meet
-the 80 ps limit with little to spare, and a buffer stage between the leaf
-and such a distant SRAM pin is the first thing to try if the layout moves
-again.
+the 80 ps limit with little to spare. Two changes to the SRAM hang-up were
+tried on the same placement and judged by the own clock check right after
+the tree, with estimated parasitics, where r13 read 294.5 ps of insertion
+and 59.9 ps of skew at SS: the SRAM's buffer halfway between the leaf and
+the pin gave 300.9 and 66.4 ps, and a BUFx12f next to the leaf, driving the
+long wire itself, gave 283.4 and 54.0 ps. The second gains about 6 ps, too
+little to rebuild and sign off the layout again for, and it stays the first
+change to take if the layout moves.
 
 The drop is still worst at the packet-buffer SRAM pins at mid-height (16.3
 mV on VDD), and by bands of 16.5 um from the south edge it is 7.1, 11.7,
