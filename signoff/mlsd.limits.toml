@@ -92,3 +92,8 @@ macro_mw.fakeram_256x128 = 1.0
 [[goal]]
 figure = "bench_cycles_per_bit"
 max = 22.01
+
+# Outline frozen with the twelve-lane RTL: die 230.634 x 165.510 um
+[[goal]]
+figure = "die_area_um2"
+max = 38173
