@@ -221,6 +221,18 @@ record of each run is in the file that the last column names.
      - 52,537
      - 7,785
      - ``r14_clean_checkout.rst``
+   * - r15
+     - a58b6f8
+     - release 1.0: clean checkout, ``make signoff`` PASS, ``--release``
+       PASS
+     - 0 (+56.6 worst)
+     - 0
+     - +18.7
+     - 1 edge by one track, with a free track
+     - 0
+     - 52,537
+     - 7,785
+     - ``r15_release.rst``
 
 ``checks_seen_failing.rst`` records how each of the project's own checks was
 seen to fail on a bad input.
