@@ -14,6 +14,12 @@ routed layout, and ``make finish`` writes the GDS. The abstract, the timing
 models and the pin order are also kept in ``views/``, and sign-off holds them
 equal to the ones that ``make views`` writes.
 
+Release 1.0 is tag ``v1.0`` (commit a58b6f8). Build its views from a clean
+checkout of that tag with ``make views``; run r15 did so and the sign-off
+command passed with the release bars on them. The layout is that of run r13,
+so the figures below, measured in r13, hold for the release (r15 gave the
+same).
+
 ======================= ==============================================================
 file                    contents
 ======================= ==============================================================
