@@ -76,7 +76,10 @@ its own checks. None differs from r13:
 - synthesis: 45,209 instances, 7,995 flops, 23 clock gates, 9 macros.
 
 The routed DEF of this build is byte for byte the one of the working build
-that r13 signed off. The GDS files were not compared.
+that r13 signed off. The two GDS files differ in their bytes (the stream
+holds its write time), and KLayout's ``strmcmp`` found no difference between
+them in layers, cells or shapes (exit 0, 13 s; against a cell library's GDS
+it exits 1 and lists the missing layers).
 
 Only the times change: from the checkout to the views took 10.0 minutes and
 a whole sign-off 30.8 and 32.4 minutes (26 in the README before).
