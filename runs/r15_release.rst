@@ -111,6 +111,10 @@ In another fresh clone of a58b6f8, ``.ci/run`` with an empty ``HOME`` and
     ci: early passed
     5 passed, 0 failed
 
+The same script passed again on commit 4d841de, which adds this record and
+the README's release text, in a fresh clone with an empty ``HOME`` (5
+passed, 0 failed, 12.9 minutes, alone).
+
 Open at the release
 -------------------
 
