@@ -82,8 +82,10 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# Macro power for the static drop
+# Static drop at the slow corner, SS 0.63 V 100 C, where every target
+# stands, with the specification's power for each macro
 [power]
+corner = "SS"
 macro_mw.fakeram7_64x256 = 2.0
 macro_mw.fakeram_256x64 = 1.0
 macro_mw.fakeram_256x128 = 1.0

@@ -1,10 +1,14 @@
 include = "signoff/mlsd.limits.toml"
 design = "design.json"
 
+# Build folder under judgement (-D build=... for a trial layout)
+[vars]
+build = "build/mlsd"
+
 [files]
-synth = "build/mlsd/1_synth.v"
-def = "build/mlsd/8_final.def"
-gds = "build/mlsd/8_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/8_final.def"
+gds = "$build/8_final.gds"
 
 # Seven-layer technology derived by the stack script, then the cells
 [platform]
@@ -86,12 +90,12 @@ reason = "in shift mode the tester holds the mission inputs, drives reset throug
 # Hand-off views for the top
 [[rebuilt]]
 committed = "views/mlsd.lef"
-built = "build/mlsd/views/mlsd.lef"
+built = "$build/views/mlsd.lef"
 
 [[rebuilt]]
 committed = "views/mlsd.pins"
-built = "build/mlsd/views/mlsd.pins"
+built = "$build/views/mlsd.pins"
 
 [[rebuilt]]
 committed = "views/mlsd_*.lib"
-built = "build/mlsd/views/mlsd_*.lib"
+built = "$build/views/mlsd_*.lib"
