@@ -191,6 +191,58 @@ puts [format "$name: %s max arrival %.1f ps at %s" $corner $latest $latest_pin]
 puts [format "$name: %s min arrival %.1f ps at %s" $corner $earliest $earliest_pin]
 puts [format "$name: %s worst pair %s and %s, skew %.1f ps" $corner $latest_pin $earliest_pin $skew]
 
+# Compare each SRAM with its registers
+# The registers are those whose outputs reach the SRAM's inputs and those
+# that capture its read data. These lines inform, and the verdict stays on
+# insertion and skew.
+set flops [dict create]
+foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        dict set flops [get_full_name $cell] $pin
+    }
+}
+foreach cell [get_cells *] {
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        continue
+    }
+    set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {![get_property $pin is_register_clock]} {
+            lappend inputs $pin
+        }
+    }
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set drivers [dict create]
+    foreach pin [get_fanin -flat -startpoints_only -to $inputs] {
+        set owner [get_full_name [get_cells -quiet -of_objects $pin]]
+        if {[dict exists $flops $owner]} {
+            dict set drivers $owner 1
+        }
+    }
+    set captures [dict create]
+    foreach pin [get_fanout -flat -endpoints_only -from $outputs] {
+        set owner [get_full_name [get_cells -quiet -of_objects $pin]]
+        if {[dict exists $flops $owner]} {
+            dict set captures $owner 1
+        }
+    }
+    set registers [dict merge $drivers $captures]
+    if {[dict size $registers] == 0} {
+        fail "SRAM [get_full_name $cell] exchanges data with no register of $clock_name"
+    }
+    set total 0.0
+    dict for {owner unused} $registers {
+        set total [expr {$total + [get_property [dict get $flops $owner] arrival_max_rise] * $scale}]
+    }
+    set mean [expr {$total / [dict size $registers]}]
+    set arrival [expr {[get_property [lindex $clock_pins 0] arrival_max_rise] * $scale}]
+    puts [format "$name: %s SRAM %s clock %.1f ps, mean of its %d registers %.1f ps (%d drive it, %d capture from it), %+.1f ps" \
+        $corner [get_full_name $cell] $arrival [dict size $registers] $mean \
+        [dict size $drivers] [dict size $captures] [expr {$arrival - $mean}]]
+}
+
 # Judge
 set verdict [format "insertion %.1f ps (at most %s), skew %.1f ps (at most %s)" $latest $max_insertion $skew $max_skew]
 if {$latest > $max_insertion || $skew > $max_skew} {

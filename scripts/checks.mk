@@ -20,6 +20,12 @@ CLOCK_TREE_LAYOUT ?= $(CHECK_LAYOUT)
 CLOCK_TREE_SPEF ?= $(CHECK_SPEF)
 CLOCK_TREE_CORNERS ?= SS TT FF
 
+# Hold the skew to the aim of release 1.1 at SS and to release 1.0's figures
+# at TT and FF, all within the specification's 80 ps
+CLOCK_TREE_SKEW_SS ?= 64
+CLOCK_TREE_SKEW_TT ?= 51.3
+CLOCK_TREE_SKEW_FF ?= 37.6
+
 CHECKS := check-no-upper-metal check-vt-share check-utilization-floorplan check-utilization \
 	check-clock-tree report-tracks check-scan-shift check-control-x check-control-x-netlist
 
@@ -80,7 +86,7 @@ check-clock-tree:
 
 .PHONY: check-clock-tree-corner
 check-clock-tree-corner:
-	$(call check_session,check_clock_tree,LAYOUT=$(CLOCK_TREE_LAYOUT) SPEF=$(subst %,$(CORNER),$(CLOCK_TREE_SPEF)) CORNER=$(CORNER),clock_tree_$(CORNER))
+	$(call check_session,check_clock_tree,LAYOUT=$(CLOCK_TREE_LAYOUT) SPEF=$(subst %,$(CORNER),$(CLOCK_TREE_SPEF)) CORNER=$(CORNER) MAX_SKEW_PS=$(CLOCK_TREE_SKEW_$(CORNER)),clock_tree_$(CORNER))
 
 # Check the tree right after its stage, with estimated parasitics
 check-clock-tree-cts:
