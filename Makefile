@@ -3,7 +3,8 @@
 # make            synthesis through placement
 # make ci         the checks of continuous integration
 # make test       model self-test and testbench through the sign-off command
-# make signoff    every level from a clean checkout to GDS, then sign-off
+# make signoff    every level from a clean checkout to GDS, then the own
+#                 checks, equivalence and sign-off
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
@@ -46,7 +47,21 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off, after the layout, the views and the project's own checks
+# Whole sign-off, after the layout, the views, the project's own checks and
+# the equivalence of the routed netlist
+# Every part runs even when an earlier one failed, and the target fails when
+# any of them failed. Only a last line of SIGNOFF PASS passes, because an open
+# item leaves the command's exit status at 0. SIGNOFF_ARGS adds options such
+# as --record or --release.
+SIGNOFF_ARGS ?=
+SIGNOFF_OUT ?= build/signoff/mlsd
+
 signoff: finish views
-	-$(MAKE) --no-print-directory checks
-	signoff run signoff/mlsd.toml --out build/signoff/mlsd
+	@failed=""; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/8_final.odb || failed="$$failed equivalence"; \
+	mkdir -p $(dir $(SIGNOFF_OUT)); \
+	signoff run signoff/mlsd.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS own checks, equivalence and sign-off"
