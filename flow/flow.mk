@@ -200,5 +200,7 @@ $(VIEW_FILES) &: $(BUILD)/views.hash
 	@# Say in each timing model that the SRAM arcs rest on typical-only views
 	@sed -i -e '0,/^  comment : "";/s//  comment : "Arcs through the SRAMs rest on their typical-only models, derated by 10%, and are estimates.";/' \
 		$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mlsd_$(corner).lib)
+	@# Date every view now, because a copied netlist keeps the date of its source
+	@touch $(VIEW_FILES)
 
 views: $(VIEW_FILES)
