@@ -99,16 +99,18 @@ puts "pdn: [llength $grid_blockages] strap blockages at the SRAM pin fields"
 # Core grid
 # The M7 straps carry the supply the full height of the block, fed only at
 # their north and south ends, where the top's M7 straps continue them at the
-# same pitch and offset. Each rail takes a quarter of the M7 width (0.544 um
-# every 2.176 um), which keeps the mid-height drop of the end feed within
-# its share of the limit, and the M5 straps below them are widened to share
-# the vertical current. V6 cuts stand 48 nm apart, because the default via
-# arrays leave 34 nm, under the deck's V6 spacing.
+# same pitch and offset. Each rail takes a quarter of the M7 width, 0.544 um
+# every 2.176 um, the widest strap that M7 allows. Most of the current is
+# drawn by the SRAMs at mid-height, so the M5 straps share the vertical
+# current and feed the SRAM pins every 2.7 um, and the M6 straps, as wide as
+# M6 allows, spread it sideways to more M7 straps. V6 cuts stand 48 nm
+# apart, because the default via arrays leave 34 nm, under the deck's V6
+# spacing.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 2.176 -offset 0.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -116,6 +118,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Join the SRAM supply pins on M4 to the M5 straps above them
+# The core straps run on over the SRAMs. A grid of its own over the packet
+# buffer cut the M6 straps at the SRAM edges and left its straps joined to
+# the rest through M7 alone, which raised the drop there.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo 0
 add_pdn_connect -grid sram -layers {M4 M5}
 
