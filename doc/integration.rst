@@ -14,11 +14,12 @@ routed layout, and ``make finish`` writes the GDS. The abstract, the timing
 models and the pin order are also kept in ``views/``, and sign-off holds them
 equal to the ones that ``make views`` writes.
 
-Release 1.0 is tag ``v1.0`` (commit a58b6f8). Build its views from a clean
-checkout of that tag with ``make views``; run r15 did so and the sign-off
-command passed with the release bars on them. The layout is that of run r13,
-so the figures below, measured in r13, hold for the release (r15 gave the
-same).
+Build the views of a release from a clean checkout of its commit with
+``make views`` (the README lists the releases and their commits). The
+figures below are those of release 1.1's layout, first built in run r18.
+Release 1.1 keeps release 1.0's outline, macro positions, signal pins and
+supply pins, so a top placed around 1.0 takes 1.1 unchanged, but its
+abstract's obstructions and its timing models are new.
 
 ======================= ==============================================================
 file                    contents
@@ -105,39 +106,43 @@ wide and 0.032 um deep on the die edge at each end of each strap, 210 pins
 for each net, in the abstract as in the database. Current enters each strap
 at its two ends and runs up to half the block's height along M7.
 
-In the workload the block draws 51.9 mW at TT (run r13), 74 mA on each rail,
-so each of the 210 strap ends of a rail carries 0.35 mA on average, more
-over the SRAMs, which draw 36.7 mW of the total. Fed at those ends with an
-ideal supply, the block's static drop is 2.33% on VDD and 2.28% on VSS, worst
-at mid-height on the west edge at the pins of the packet-buffer SRAMs. The
-specification's 2.5% is judged at the block's pins, and your grid's drop up
-to the strap ends adds to it, so the chip's budget for a cell in the block is
-your drop at the block edges plus these figures.
+The M7 straps and the supply pins are the same in release 1.0 and 1.1: 0.544
+um is the widest strap that M7 allows at this pitch. Release 1.1 made the
+block's M5 and M6 straps denser and wider instead.
+
+In the workload the block draws 49.4 mW at SS (run r18), 78 mA on each rail
+at 0.63 V, so each of the 210 strap ends of a rail carries 0.37 mA on
+average, more over the SRAMs, which draw 36.7 mW of the total. Fed at those
+ends with an ideal supply, the block's static drop at SS is 1.98% on VDD
+(12.5 mV) and 1.90% on VSS (12.0 mV), worst at mid-height on the west edge
+at the pins of the packet-buffer SRAMs. The specification's 2.5% is judged
+at the block's pins, and your grid's drop up to the strap ends adds to it,
+so the chip's budget for a cell in the block is your drop at the block edges
+plus these figures.
 
 Clocks
 ------
 
 ``clk`` enters at the middle of the south edge and reaches 7,895 sinks, nine
-of them SRAM clock pins, through 504 buffers and the 23 clock gates. Its
-insertion delay and skew inside the block, from the ``clk`` pin to every
-register and SRAM clock pin, are:
+of them SRAM clock pins, through 483 buffers and the 23 clock gates. Each
+SRAM has a branch of its own from the ungated tree, set to the mean arrival
+of its registers. Its insertion delay and skew inside the block, from the
+``clk`` pin to every register and SRAM clock pin, are:
 
 ======== ================ =========
 corner   insertion delay  skew
 ======== ================ =========
-SS       298.6 ps         77.4 ps
-TT       216.8 ps         51.3 ps
-FF       171.8 ps         37.6 ps
+SS       260.1 ps         23.0 ps
+TT       190.7 ps         16.0 ps
+FF       152.8 ps         14.8 ps
 ======== ================ =========
 
-Balance the resampler and the LDPC decoder to these figures (run r13, own
-clock tree check with the extracted parasitics). The latest sink at SS is
-the clock pin of SRAM B1, whose control pins sit at the south end of its
-column, far from the nearest leaf of the register tree, and the earliest a
-flip-flop of the reference store's read register. Sign-off's own figure,
-which leaves out the SRAM clock pins, is smaller. ``ring_clk`` is asynchronous
-to ``clk``, 100 MHz, and enters on the north edge among the ring pins. In
-scan shift both clocks run at 100 MHz.
+Balance the resampler and the LDPC decoder to these figures (run r18, own
+clock tree check with the extracted parasitics, no derates). Release 1.0
+gave 298.6, 216.8 and 171.8 ps of insertion delay, so a top balanced to
+1.0 must take up to 38 ps more delay in its own branches to this block.
+``ring_clk`` is asynchronous to ``clk``, 100 MHz, and enters on the north
+edge among the ring pins. In scan shift both clocks run at 100 MHz.
 
 Resets
 ------

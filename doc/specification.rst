@@ -742,6 +742,47 @@ and the scan pins of chain 7 beside them, near its flip-flops. ``clk``,
 middle, and the scan pins of chains 0 to 6 each under their own seventh of
 the edge.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge. The tree builder balances the
+7,886 registers and the 23 clock gates, with the leaf buffers driving at most
+32 registers within 20 um. The nine SRAM clock pins are held off that tree,
+because the builder would put them on a macro tree of their own and clock
+them well ahead of the registers. Each SRAM then gets a branch of its own:
+
+- The branch starts at a net of the ungated tree, above every clock gate. A
+  reference SRAM is written under the builder's gate and read under the
+  lanes' gate, and an SRAM behind either would lose its edges while that
+  unit is idle.
+- The registers of an SRAM are those that drive its address, control and
+  write-data pins and those that capture its read data, 527 for a reference
+  SRAM, 140 for a packet-buffer SRAM and 282 for the survivor SRAM.
+- The tap and the buffers of the branch are chosen so that the SRAM's clock
+  arrives at the mean arrival of its registers at SS. The last buffer stands
+  in front of the pin field and drives only the 25 fF clock pin.
+
+The clock-tree stage walks each SRAM clock pin back to the ``clk`` port and
+fails on a clock gate or any other cell that is not a buffer.
+
+The specification's limits are 350 ps of insertion delay and 80 ps of skew
+at every corner, registers and SRAM clock pins included, so that the block
+balances with the resampler and the decoder. The tree aims at 64 ps of skew
+at SS, which keeps a fifth of the limit for the neighbours. ``ring_clk``
+feeds 107 registers. In scan shift both clocks come from the tester in step,
+so buffers at the ``ring_clk`` root delay its tree to the mean arrival of
+``clk``, and ``scan_en``, launched against either, keeps its hold at every
+register.
+
+In release 1.1 (run r18, extracted parasitics, no derates) the tree has 483
+buffers, 24 of them on the SRAM branches, and gives 260.1 ps of insertion
+delay and 23.0 ps of skew at SS, 190.7 and 16.0 ps at TT, and 152.8 and
+14.8 ps at FF. At SS each SRAM's clock lies between 4.3 ps before and 1.9 ps
+after the mean arrival of its registers. The SRAM clock pins were the
+latest sinks of release 1.0, whose tree hung each SRAM on a copy of its
+nearest leaf buffer: 298.6 ps of insertion and 77.4 ps of skew at SS, with
+the clock of B1 63 ps after the mean of its registers.
+
 Power grid
 ~~~~~~~~~~
 
@@ -767,31 +808,58 @@ its pitch and ``R_sheet`` the sheet resistance of M7. The drop grows with
 of M7. Sign-off's drop check feeds each net at its pins, so with the pins at
 the strap ends it judges exactly this feed.
 
-The limit is 2.5% of ``VDD`` per rail, of which 2.0% is kept for M7 and 0.5%
-for the layers below. The M7 width per rail follows from the formula at the
-workload's power with ``V`` at 2.0% of ``VDD``, and the M5 straps are widened
-so that the layers below share the vertical current.
+The limit is 2.5% of ``VDD`` per rail at SS, 0.63 V, 100 C, where every
+other target stands, of which 2.0% is kept for M7 and 0.5% for the layers
+below. The grid aims at 2.25%, which keeps a tenth of the limit as margin.
+The SRAMs' power is fixed in milliwatts (their Liberty power and 2 mW for
+each reference SRAM and 1 mW for each other one), so at 0.63 V they draw 11%
+more current than at 0.70 V.
 
-The straps were sized on an estimate of 55 mW, the eight-lane workload's
-37.9 mW scaled by the 32 / 22 rate, for a core of about 166 um by 233 um.
-With ``R_sheet`` = 0.401 ohm a square (M7 in sign-off's drop check), 2.0% of
-0.70 V asks for ``f`` = 0.0786 A x 0.401 x 166 / (8 x 233 x 0.014 V) = 0.20,
-which was rounded up to a quarter per rail for the layers below. The strap
-widths of M7 are steps of 0.128 um up to 0.544 um, so each rail has one strap
-of 0.544 um every 2.176 um, VSS and VDD 0.544 um apart, and the two rails
-take 52% of the M7 tracks. The M5 straps are 0.216 um wide every 5.4 um, the
-M6 straps 0.288 um every 10.8 um.
+The M7 width per rail follows from the formula at the workload's power at SS
+with ``V`` at 2.0% of 0.63 V. Release 1.0's layout draws 49.2 mW at SS (run
+r16), 36.6 mW of it in the SRAMs, so ``I`` = 0.0780 A on a core of
+163.35 um by 228.474 um with straps 165.51 um long, and with ``R_sheet`` =
+0.401 ohm a square (M7 in sign-off's drop check)::
 
-The first twelve-lane layout (run r12) draws 51.7 mW in the workload,
-36.7 mW of it in the SRAMs. On its core of 163.35 um by 228.474 um, with the
-straps 165.51 um long, the formula gives ``V`` = 0.0739 A x 0.401 x 165.51 /
-(8 x 228.474 x 0.25) = 10.7 mV (1.53%) for M7. Sign-off's drop check gives
-16.0 mV (2.28%) on VDD and 15.6 mV (2.23%) on VSS. The rest of the drop, about
-0.75%, lies in the vias and lower layers, and most of it at the M4 supply
-pins of the two packet-buffer SRAMs, which sit at mid-height on the west
-edge. The drop peaks at mid-height, as the model predicts: the worst drop in
-the southern and the northern band of 16.5 um is 6.8 mV and 3.6 mV, against
-16.0 mV between 50 um and 100 um.
+    f = 0.0780 x 0.401 x 165.51 / (8 x 228.474 x 0.0126) = 0.225
+
+A quarter of the M7 width per rail still covers it, with 11.3 mV (1.80%) at
+mid-height for an even load. The strap widths of M7 are steps of 0.128 um up
+to 0.544 um, and the top continues the straps at the same pitch and offset,
+so each rail keeps one strap of 0.544 um every 2.176 um, VSS and VDD 0.544
+um apart, and the two rails take 52% of the M7 tracks. The supply pins are
+unchanged.
+
+The load is not even, though. The SRAMs draw three quarters of the power,
+and the packet buffer, columns A and B and the survivor SRAM all sit at
+mid-height, where the end feed drops most. The two packet-buffer SRAMs draw
+10.8 mA in 1,400 um2 on the west edge, where current can come in from the
+east only. On release 1.0's grid (M5 straps of 0.216 um every 5.4 um and M6
+straps of 0.288 um every 10.8 um for each rail) the drop at SS reached
+18.0 mV (2.85%) at the packet buffer's pins, 14.1 mV at reference SRAM A0
+and 13.2 mV in the cells beside the packet buffer (run r16). The layers
+below M7 are therefore made stronger everywhere:
+
+- M5 straps of 0.216 um every 2.7 um for each rail. They run in parallel
+  with M7, with about 0.28 of its conductance (8% of the width at 0.463 ohm
+  a square against 25% at 0.401), and feed the SRAMs' M4 supply pins at
+  twice the former number of points.
+- M6 straps of 0.544 um, the widest that M6 allows, every 5.4 um for each
+  rail. They spread the current of the SRAMs sideways to more M7 straps.
+
+A grid of its own over the packet buffer, with M5 and M6 at twice that
+density, was tried and dropped (run r17), because it cut the core straps at
+the SRAM edges.
+
+Release 1.1 (run r18) draws 49.4 mW in the workload at SS, 36.7 mW of it in
+the SRAMs. Sign-off's drop check gives 12.5 mV (1.98%) on VDD and 12.0 mV
+(1.90%) on VSS, within the aim. The worst point is still the supply pin of
+the bank 1 packet-buffer SRAM at mid-height on the west edge, but the drop
+now falls off evenly from there: by bands of 16.5 um from the south edge
+the worst drop on VDD is 5.7, 9.6, 10.0, 11.9, 11.5, 12.5, 10.7, 10.6, 7.0
+and 3.5 mV, against 7.7, 12.9, 12.2, 17.0, 12.6, 18.0, 12.0, 14.9, 8.9 and
+4.3 mV on release 1.0's grid. The M5 and M6 straps take 18.8% and 22.8% of
+their layers' tracks, against 11.8% and 12.4% for signals.
 
 References
 ----------

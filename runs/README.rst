@@ -233,6 +233,39 @@ record of each run is in the file that the last column names.
      - 52,537
      - 7,785
      - ``r15_release.rst``
+   * - r16
+     - 2cfb6b3 (r15's layout)
+     - ``--only power,ir`` at SS: FAIL (2.85% VDD, 2.79% VSS)
+     - 0 (+56.6 worst, r15)
+     - 0
+     - +18.7 (r15)
+     - 1 edge by one track, with a free track
+     - 0
+     - 52,537
+     - 7,785
+     - ``r16_ir_at_ss.rst``
+   * - r17
+     - cf15aac and the grid of r17
+     - whole sign-off: FAIL (ir on the pending row, rebuilt)
+     - 0 (+78.9 worst)
+     - 0
+     - +19.0
+     - 4 edges by one track, each with a free track
+     - 0
+     - 52,544
+     - 7,827
+     - ``r17_first_release_1_1_layout.rst``
+   * - r18
+     - c97af73
+     - ``make signoff`` with ``--record``: PASS
+     - 0 (+58.6 worst)
+     - 0
+     - +19.0
+     - 0
+     - 0
+     - 53,357
+     - 7,844
+     - ``r18_release_1_1_layout.rst``
 
 ``checks_seen_failing.rst`` records how each of the project's own checks was
 seen to fail on a bad input.

@@ -24,6 +24,18 @@ were copies under ``build/`` and are not kept.
    * - ``check_clock_tree``
      - the placed database, before the tree; and the final layout with the skew limit set to 20 ps
      - ``FAIL SS no clock tree: clk reaches its sinks without a buffer``; ``FAIL SS insertion 225.6 ps (at most 350), skew 32.5 ps (at most 20)``
+   * - clock-tree stage, SRAM clock fan-in (release 1.1)
+     - a scratch copy of ``flow/cts.tcl`` that, once the SRAM branches were built, fed the first buffer of the branch of A0 (bank 0, column A) from the gated clock of ``packet_sequencer.pipeline_gate``, on release 1.0's placement
+     - ``cts: FAIL the clock gate packet_sequencer.pipeline_gate.gate (ICGx5_ASAP7_75t_SL) lies in the fan-in of reference_store.gen_bank[0].gen_column[0].memory.memory/clk``, exit 1 and no ``5_cts.odb``. A first version that asked the timer for the fan-in of the clock pin passed this input, because the timer stops at a register clock pin; the check now walks the netlist from each SRAM clock pin back to the ``clk`` port.
+   * - ``check_clock_tree``, skew aims by corner (release 1.1)
+     - the layout of run r18 with the SS aim set to 10 ps (``CLOCK_TREE_SKEW_SS=10``)
+     - ``FAIL SS insertion 260.1 ps (at most 350), skew 23.0 ps (at most 10)`` and ``checks: FAIL check-clock-tree``
+   * - ``make signoff`` (release 1.1)
+     - the layout of run r18 with the SS skew aim set to 10 ps, and the sign-off run cut to ``--only lock``; then the same without the bad aim
+     - ``signoff: FAIL in checks sign-off`` and make's exit status 2; then ``signoff: FAIL in sign-off``, exit 2, because ``SIGNOFF PARTIAL`` is not a pass. Run r18 shows the passing case, ``signoff: PASS own checks, equivalence and sign-off``.
+   * - ``drop_bands.py`` (a report, release 1.1)
+     - a folder without the sign-off drop maps
+     - ``drop_bands: FAIL no drop map at /nonexistent/VDD.voltage.csv``, exit 1
    * - ``report_tracks``
      - the floorplan database, which has no grid
      - ``FAIL no supply grid``
