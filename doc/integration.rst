@@ -16,7 +16,8 @@ equal to the ones that ``make views`` writes.
 
 Build the views of a release from a clean checkout of its commit with
 ``make views`` (the README lists the releases and their commits). The
-figures below are those of release 1.1's layout, first built in run r18.
+figures below are those of release 1.1 (commit 8132d21), whose layout was
+first built in run r18 and rebuilt from a clean checkout in run r19.
 Release 1.1 keeps release 1.0's outline, macro positions, signal pins and
 supply pins, so a top placed around 1.0 takes 1.1 unchanged, but its
 abstract's obstructions and its timing models are new.

@@ -748,8 +748,10 @@ Clock tree
 ``clk`` enters at the middle of the south edge. The tree builder balances the
 7,886 registers and the 23 clock gates, with the leaf buffers driving at most
 32 registers within 20 um. The nine SRAM clock pins are held off that tree,
-because the builder would put them on a macro tree of their own and clock
-them well ahead of the registers. Each SRAM then gets a branch of its own:
+because the builder puts macro clock pins on a tree of their own, balanced
+without regard to the registers that exchange data with them. The builder's
+macro handling was not tried on this block. Each SRAM then gets a branch of
+its own:
 
 - The branch starts at a net of the ungated tree, above every clock gate. A
   reference SRAM is written under the builder's gate and read under the

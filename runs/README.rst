@@ -266,6 +266,18 @@ record of each run is in the file that the last column names.
      - 53,357
      - 7,844
      - ``r18_release_1_1_layout.rst``
+   * - r19
+     - 8132d21
+     - release 1.1: clean checkout, ``make signoff`` PASS, ``--release``
+       PASS
+     - 0 (+58.6 worst)
+     - 0
+     - +19.0
+     - 0
+     - 0
+     - 53,357
+     - 7,844
+     - ``r19_release_1_1.rst``
 
 ``checks_seen_failing.rst`` records how each of the project's own checks was
 seen to fail on a bad input.

@@ -41,19 +41,19 @@ gave 38.0 ps at SS, 25.8 ps at TT and 22.0 ps at FF.
 Each SRAM's clock against the mean arrival of its registers at SS, release
 1.0 (r15's layout) and r17, both routed and extracted:
 
-=================== ========= ================== ==================
-SRAM                registers release 1.0 (ps)   r17 (ps)
-=================== ========= ================== ==================
-A0 (bank 0, col A)  527       273.3 / 244.1 +29.1 237.0 / 237.1 -0.1
-B0 (bank 0, col B)  527       244.7 / 235.6 +9.1  232.7 / 235.2 -2.5
-C0 (bank 0, col C)  527       268.8 / 245.9 +23.0 239.5 / 240.8 -1.3
-A1 (bank 1, col A)  527       287.7 / 244.1 +43.6 238.1 / 237.1 +1.0
-B1 (bank 1, col B)  527       298.6 / 235.6 +63.0 239.1 / 235.2 +3.9
-C1 (bank 1, col C)  527       268.8 / 245.9 +22.9 241.5 / 240.8 +0.7
-packet, bank 0      140       254.0 / 236.4 +17.5 238.7 / 243.3 -4.6
-packet, bank 1      140       263.8 / 236.4 +27.4 243.7 / 243.3 +0.4
-survivor            282       267.8 / 232.2 +35.7 230.3 / 232.7 -2.4
-=================== ========= ================== ==================
+=================== ========= ==================== ====================
+SRAM                registers release 1.0 (ps)     r17 (ps)
+=================== ========= ==================== ====================
+A0 (bank 0, col A)  527       273.3 / 244.1 +29.1  237.0 / 237.1 -0.1
+B0 (bank 0, col B)  527       244.7 / 235.6 +9.1   232.7 / 235.2 -2.5
+C0 (bank 0, col C)  527       268.8 / 245.9 +23.0  239.5 / 240.8 -1.3
+A1 (bank 1, col A)  527       287.7 / 244.1 +43.6  238.1 / 237.1 +1.0
+B1 (bank 1, col B)  527       298.6 / 235.6 +63.0  239.1 / 235.2 +3.9
+C1 (bank 1, col C)  527       268.8 / 245.9 +22.9  241.5 / 240.8 +0.7
+packet, bank 0      140       254.0 / 236.4 +17.5  238.7 / 243.3 -4.6
+packet, bank 1      140       263.8 / 236.4 +27.4  243.7 / 243.3 +0.4
+survivor            282       267.8 / 232.2 +35.7  230.3 / 232.7 -2.4
+=================== ========= ==================== ====================
 
 A reference SRAM's registers are 271 that drive its pins and 256 that
 capture its read data; a packet-buffer SRAM's 86 and 55, with one register

@@ -122,6 +122,10 @@ M6    H      22.8%   12.4%
 M7    V      52.4%   5.1%
 ===== ====== ======= ======
 
+Not tried: the tree builder's own handling of macro clock pins, which puts
+them on a tree of their own without regard to their registers; the SRAM
+branches are the flow's own step instead.
+
 Not changed: the RTL, the testbench and its cases, the outline, the macro
 positions, the signal pins and the supply pins (the abstract's pins are
 those of release 1.0; its obstructions and the timing models changed).
