@@ -3,13 +3,22 @@
 # make            synthesis through placement
 # make ci         the checks of continuous integration
 # make test       model self-test and testbench through the sign-off command
-# make signoff    every level from a clean checkout to GDS, then the own
-#                 checks, equivalence and sign-off
+# make signoff    both levels from a clean checkout to GDS, release 1.1's
+#                 layout (mlsd) and the ECO on it (mlsd_eco), each with the
+#                 own checks, equivalence and sign-off
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 THREADS ?= 4
 BUILD := build/mlsd
+
+# The ECO level of release 1.2: the RTL with the SRAM clock gates, patched
+# into a copy, and its layout built on the routed database of release 1.1
+ECO_BUILD := build/mlsd_eco
+ECO_PATCH := eco/sram_clock_gates.patch
+BASE_RTL := $(sort $(wildcard rtl/*.sv))
+ECO_RTL := $(addprefix $(ECO_BUILD)/,$(BASE_RTL))
+ECO_MAKE = $(MAKE) --no-print-directory LEVEL=mlsd_eco BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
 
 include tools/tools.mk
 include flow/flow.mk
@@ -20,8 +29,9 @@ include scripts/checks.mk
 model-test:
 	python3 model/selftest.py
 
-bench:
-	signoff run signoff/mlsd.toml --only lock,design,bench --out build/signoff/bench
+# The bench and CI's function checks run on what ships: the patched RTL
+bench: eco-rtl
+	signoff run signoff/mlsd_eco.toml --only lock,design,bench --out build/signoff/bench
 
 test: model-test bench
 
@@ -31,8 +41,8 @@ early: $(BUILD)/4_place.def
 # Each step runs even when an earlier one failed, and the last line counts them
 CI_STEPS := model-test function check-floorplan equiv early
 
-function:
-	signoff run signoff/mlsd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+function: eco-rtl
+	signoff run signoff/mlsd_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci:
 	@passed=0; failed=0; \
@@ -47,21 +57,65 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off, after the layout, the views, the project's own checks and
-# the equivalence of the routed netlist
+# Whole sign-off of both levels: each level's layout and views, its own
+# checks, the equivalence of its routed netlist with its RTL, and its
+# sign-off configuration
 # Every part runs even when an earlier one failed, and the target fails when
 # any of them failed. Only a last line of SIGNOFF PASS passes, because an open
 # item leaves the command's exit status at 0. SIGNOFF_ARGS adds options such
-# as --record or --release.
+# as --record or --release to both sign-off runs.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff/mlsd
+ECO_SIGNOFF_OUT ?= build/signoff/mlsd_eco
 
-signoff: finish views
+.PHONY: signoff-level
+
+signoff:
+	@failed=""; \
+	{ $(MAKE) --no-print-directory finish views && \
+		$(MAKE) --no-print-directory signoff-level LEVEL_CONFIG=signoff/mlsd.toml LEVEL_OUT=$(SIGNOFF_OUT); } \
+		|| failed="$$failed mlsd"; \
+	{ $(ECO_MAKE) finish views && \
+		$(ECO_MAKE) signoff-level LEVEL_CONFIG=signoff/mlsd_eco.toml LEVEL_OUT=$(ECO_SIGNOFF_OUT); } \
+		|| failed="$$failed mlsd_eco"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL at$$failed"; exit 1; fi; \
+	echo "signoff: PASS both levels, mlsd and mlsd_eco"
+
+# One level, on a layout already built
+signoff-level:
 	@failed=""; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/8_final.odb || failed="$$failed equivalence"; \
-	mkdir -p $(dir $(SIGNOFF_OUT)); \
-	signoff run signoff/mlsd.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
-	tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: PASS own checks, equivalence and sign-off"
+	mkdir -p $(dir $(LEVEL_OUT)); \
+	signoff run $(LEVEL_CONFIG) $(SIGNOFF_ARGS) --out $(LEVEL_OUT) 2>&1 | tee $(LEVEL_OUT).log; \
+	tail -1 $(LEVEL_OUT).log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "signoff: $(LEVEL_CONFIG) FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: $(LEVEL_CONFIG) PASS own checks, equivalence and sign-off"
+
+# Patched RTL of the ECO level
+# The copy is made again exactly when the RTL or the patch changes.
+.PHONY: eco-rtl eco-synth eco-layout
+
+$(ECO_BUILD)/rtl.hash: FORCE
+	$(call update_stamp,$@,$(call content_hash,$(BASE_RTL) $(ECO_PATCH),patch))
+
+$(ECO_RTL) &: $(ECO_BUILD)/rtl.hash
+	@rm -rf $(ECO_BUILD)/rtl
+	@mkdir -p $(ECO_BUILD)/rtl
+	cp $(BASE_RTL) $(ECO_BUILD)/rtl/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_PATCH)
+	@touch $(ECO_RTL)
+
+eco-rtl: $(ECO_RTL)
+
+# The patched copy comes before the synthesis of the ECO level
+$(ECO_BUILD)/1_synth.hash: $(ECO_RTL)
+
+eco-synth: $(ECO_RTL)
+	$(ECO_MAKE) synth
+
+# The base level's layout first, then the ECO on it, its fill, GDS and views
+eco-layout:
+	$(MAKE) --no-print-directory finish views
+	$(ECO_MAKE) finish views
+

@@ -19,6 +19,14 @@ FLOORPLAN_LAYOUT ?= $(BUILD)/2_floorplan.odb
 CLOCK_TREE_LAYOUT ?= $(CHECK_LAYOUT)
 CLOCK_TREE_SPEF ?= $(CHECK_SPEF)
 CLOCK_TREE_CORNERS ?= SS TT FF
+CONTROL_X_RTL ?= rtl
+
+# The ECO level keeps the floorplan of its base level, and its RTL is the
+# patched copy
+ifeq ($(LEVEL),mlsd_eco)
+FLOORPLAN_LAYOUT := $(BASE_BUILD)/2_floorplan.odb
+CONTROL_X_RTL := $(BUILD)/rtl
+endif
 
 # Hold the skew to the aim of release 1.1 at SS and to release 1.0's figures
 # at TT and FF, all within the specification's 80 ps
@@ -28,8 +36,11 @@ CLOCK_TREE_SKEW_FF ?= 37.6
 
 CHECKS := check-no-upper-metal check-vt-share check-utilization-floorplan check-utilization \
 	check-clock-tree report-tracks check-scan-shift check-control-x check-control-x-netlist
+ifeq ($(LEVEL),mlsd_eco)
+CHECKS += check-sram-gates
+endif
 
-.PHONY: checks check-clock-tree-cts $(CHECKS)
+.PHONY: checks check-clock-tree-cts damage-sram-gates $(CHECKS)
 
 # Run a layout session, show its own lines as they come and fail where it
 # ends without a verdict
@@ -92,6 +103,15 @@ check-clock-tree-corner:
 check-clock-tree-cts:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clock-tree CLOCK_TREE_LAYOUT=$(CTS_LAYOUT) CLOCK_TREE_SPEF=
 
+# Check the fan-in of every SRAM clock pin: buffers and the SRAM's own gate
+check-sram-gates:
+	$(call check_session,check_sram_gates,LAYOUT=$(CHECK_LAYOUT),sram_gates)
+
+# Damage a copy of the ECO layout for the faults of the check above:
+# DAMAGE=enable_moved or unit_gate
+damage-sram-gates:
+	DAMAGE=$(DAMAGE) LAYOUT=$(CHECK_LAYOUT) $(PNR) tests/faults/damage_sram_gates.tcl
+
 # Report the track use of the grid and the signals
 report-tracks:
 	$(call check_session,report_tracks,LAYOUT=$(CHECK_LAYOUT) TABLE=$(CHECK_LOGS)/tracks.txt,tracks)
@@ -104,7 +124,7 @@ check-scan-shift:
 # Check the control outputs after reset
 check-control-x:
 	@mkdir -p $(CHECK_LOGS)
-	@SIM="$(SIM)" python3 scripts/check_control_x.py --work $(CHECK_LOGS)/control_x
+	@SIM="$(SIM)" python3 scripts/check_control_x.py --rtl $(CONTROL_X_RTL) --work $(CHECK_LOGS)/control_x
 
 check-control-x-netlist:
 	@mkdir -p $(CHECK_LOGS)

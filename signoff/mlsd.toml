@@ -89,13 +89,13 @@ reason = "in shift mode the tester holds the mission inputs, drives reset throug
 
 # Hand-off views for the top
 [[rebuilt]]
-committed = "views/mlsd.lef"
+committed = "views/base/mlsd.lef"
 built = "$build/views/mlsd.lef"
 
 [[rebuilt]]
-committed = "views/mlsd.pins"
+committed = "views/base/mlsd.pins"
 built = "$build/views/mlsd.pins"
 
 [[rebuilt]]
-committed = "views/mlsd_*.lib"
+committed = "views/base/mlsd_*.lib"
 built = "$build/views/mlsd_*.lib"
