@@ -40,7 +40,7 @@ ifeq ($(LEVEL),mlsd_eco)
 CHECKS += check-sram-gates
 endif
 
-.PHONY: checks check-clock-tree-cts damage-sram-gates $(CHECKS)
+.PHONY: checks check-clock-tree-cts damage-sram-gates report-power check-sram-duty $(CHECKS)
 
 # Run a layout session, show its own lines as they come and fail where it
 # ends without a verdict
@@ -111,6 +111,28 @@ check-sram-gates:
 # DAMAGE=enable_moved or unit_gate
 damage-sram-gates:
 	DAMAGE=$(DAMAGE) LAYOUT=$(CHECK_LAYOUT) $(PNR) tests/faults/damage_sram_gates.tcl
+
+# Power at one corner (POWER_CORNER) with the activity of the level's
+# sign-off run, for the top's budget; after the sign-off run
+POWER_CORNER ?= TT
+POWER_ACTIVITY ?= build/signoff/$(notdir $(BUILD))/activity/activity.tcl
+# The specification's fixed SRAM power: 2 mW for each of the six reference
+# SRAMs and 1 mW for each of the three others
+POWER_MACRO_MW ?= 15.0
+
+report-power:
+	@mkdir -p $(CHECK_LOGS)
+	@LAYOUT=$(CHECK_DEF) CORNER=$(POWER_CORNER) SPEF=$(BUILD)/views/mlsd_$(POWER_CORNER).spef \
+		ACTIVITY=$(POWER_ACTIVITY) MACRO_MW=$(POWER_MACRO_MW) timeout $(CHECK_TIMEOUT) \
+		$(OPENROAD) -no_splash -exit scripts/report_power.tcl > $(CHECK_LOGS)/power_$(POWER_CORNER).log 2>&1; \
+		status=$$?; grep '^report_power:' $(CHECK_LOGS)/power_$(POWER_CORNER).log; \
+		grep -q '^report_power: PASS' $(CHECK_LOGS)/power_$(POWER_CORNER).log && exit $$status; \
+		echo "report_power: FAIL no figure, see $(CHECK_LOGS)/power_$(POWER_CORNER).log"; exit 1
+
+# Each SRAM clock pin's toggle rate against its chip enable's duty, in the
+# activity of the level's sign-off run
+check-sram-duty:
+	@python3 scripts/sram_duty.py $(POWER_ACTIVITY)
 
 # Report the track use of the grid and the signals
 report-tracks:
