@@ -75,13 +75,18 @@ signoff:
 	{ $(MAKE) --no-print-directory finish views && \
 		$(MAKE) --no-print-directory signoff-level LEVEL_CONFIG=signoff/mlsd.toml LEVEL_OUT=$(SIGNOFF_OUT); } \
 		|| failed="$$failed mlsd"; \
-	{ $(ECO_MAKE) finish views && \
+	{ $(ECO_MAKE) finish views && $(MAKE) --no-print-directory eco-netlist && \
 		$(ECO_MAKE) signoff-level LEVEL_CONFIG=signoff/mlsd_eco.toml LEVEL_OUT=$(ECO_SIGNOFF_OUT); } \
 		|| failed="$$failed mlsd_eco"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL at$$failed"; exit 1; fi; \
 	echo "signoff: PASS both levels, mlsd and mlsd_eco"
 
 # One level, on a layout already built
+# At the ECO level, each SRAM clock pin's toggle rate in sign-off's activity
+# is then compared with its chip enable's duty, and the power at TT is
+# reported for the top's budget, from the same activity.
+LEVEL_AFTER := $(if $(filter mlsd_eco,$(LEVEL)),check-sram-duty report-power)
+
 signoff-level:
 	@failed=""; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
@@ -89,6 +94,9 @@ signoff-level:
 	mkdir -p $(dir $(LEVEL_OUT)); \
 	signoff run $(LEVEL_CONFIG) $(SIGNOFF_ARGS) --out $(LEVEL_OUT) 2>&1 | tee $(LEVEL_OUT).log; \
 	tail -1 $(LEVEL_OUT).log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
+	for after in $(LEVEL_AFTER); do \
+		$(MAKE) --no-print-directory $$after POWER_ACTIVITY=$(LEVEL_OUT)/activity/activity.tcl || failed="$$failed $$after"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: $(LEVEL_CONFIG) FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: $(LEVEL_CONFIG) PASS own checks, equivalence and sign-off"
 
@@ -114,8 +122,23 @@ $(ECO_BUILD)/1_synth.hash: $(ECO_RTL)
 eco-synth: $(ECO_RTL)
 	$(ECO_MAKE) synth
 
+# The netlist that the ECO implements, which sign-off's equivalence compares
+# with the final netlist: release 1.1's synthesized netlist with the nine
+# SRAM clock gates of the patched synthesis, connected as in the layout.
+# The resynthesis of the patched RTL builds some arithmetic anew, which the
+# ECO does not take in, and equivalence leaves such registers undecided.
+ECO_NETLIST := $(ECO_BUILD)/1_eco.v
+
+.PHONY: eco-netlist
+
+eco-netlist: eco-rtl
+	$(MAKE) --no-print-directory synth
+	$(ECO_MAKE) synth
+	python3 scripts/eco_netlist.py $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_NETLIST)
+
 # The base level's layout first, then the ECO on it, its fill, GDS and views
 eco-layout:
 	$(MAKE) --no-print-directory finish views
 	$(ECO_MAKE) finish views
+	$(MAKE) --no-print-directory eco-netlist
 

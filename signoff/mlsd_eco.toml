@@ -9,7 +9,13 @@ build = "build/mlsd_eco"
 base = "build/mlsd"
 
 [files]
-synth = "$build/1_synth.v"
+# The netlist that the ECO implements: release 1.1's synthesized netlist
+# with the nine SRAM clock gates of the synthesized patched RTL, written by
+# scripts/eco_netlist.py (make eco-netlist). The full resynthesis of the
+# patched RTL ($build/1_synth.v) built two of the builder's arithmetic
+# operators anew, and equivalence left 14 product registers undecided
+# against the layout, which keeps release 1.1's logic (run r20).
+synth = "$build/1_eco.v"
 def = "$build/8_final.def"
 gds = "$build/8_final.gds"
 
