@@ -6,8 +6,9 @@ requirements and the plan. Each finding below was shown with a failing case.
 The plan was then fixed. A second set of cases (S1 to S6) came from a later
 reading of the plan and the requirements, a third (R14 to R18) from the
 review of plan revision 2, which moved the design from eight to twelve lanes,
-and a fourth (R19 and R20) from the review of plan revision 3, which made
-release 1.1.
+a fourth (R19 and R20) from the review of plan revision 3, which made
+release 1.1, and a fifth (R21 to R23) from the review of plan revision 4,
+which made release 1.2.
 Each row names the test or run that covers it. Bench runs are named by their
 ``+test`` argument.
 
@@ -195,10 +196,46 @@ failing case there.
    * - R19
      - The drop limit had no stated corner, and sign-off took the typical corner. Every other target stands at SS, 0.63 V, 100 C. Release 1.0's 16.3 mV is 2.33% of 0.70 V but 2.59% of 0.63 V, and with the power taken at SS, where the SRAMs' fixed milliwatts draw 11% more current, sign-off's drop check on that layout gives 2.85% on VDD and 2.79% on VSS. Bands away from the packet buffer reach about 2.7% at SS, so a denser grid over the packet buffer alone cannot meet 2.5%.
      - high
-     - The limits take the power and the drop at SS. The M7 width is derived again for the SS basis (specification, section "Power grid"): a quarter of M7 per rail still meets M7's share for an even load, and 0.544 um is the widest strap that M7 allows at the fixed pitch, so the straps and supply pins stay. The drop came from the SRAMs' current at mid-height, so the M5 straps, which share the vertical current and feed the SRAM pins, are twice as dense, the M6 straps are as wide as M6 allows, and the packet buffer gets a grid of its own at twice that density. Limit 2.5% per rail at SS, aim 2.25%.
+     - The limits take the power and the drop at SS. The M7 width is derived again for the SS basis (specification, section "Power grid"): a quarter of M7 per rail still meets M7's share for an even load, and 0.544 um is the widest strap that M7 allows at the fixed pitch, so the straps and supply pins stay. The drop came from the SRAMs' current at mid-height, so the M5 straps, which share the vertical current and feed the SRAM pins, are twice as dense, the M6 straps are as wide as M6 allows. A grid of its own over the packet buffer, at twice that density, was tried and dropped, because it cut the core's M6 straps at the SRAM edges (run r17). Limit 2.5% per rail at SS, aim 2.25%.
      - sign-off ``ir`` at SS (run r16: 2.85% and 2.79% on release 1.0; runs r18 and r19: 1.98% and 1.90%); drop by band before and after and routed track use per layer in the records of r16 and r18
    * - R20
      - A balanced SRAM branch tapped "above the leaves" near its registers can land inside a gated subtree. Tapped above the lanes' read-register leaves, reference SRAM A0 gets no edge while the builder writes table 0 with the lanes idle, so the rows written into it are lost. Tapped behind the builder's gate, the active bank is not read for the 9,216 cycles of each 1,024-bit packet in which the builder is idle. CI's equivalence runs before the tree exists, so neither case shows before sign-off.
      - high
      - Every SRAM branch is tapped from the ungated ``clk`` tree, above every clock gate, and its delay set to the mean arrival of the SRAM's registers. The clock-tree stage walks each SRAM clock pin back to the ``clk`` port and fails on a clock gate or any other cell but a buffer.
      - the clock-tree stage's check, seen failing on a branch moved behind a gate (``runs/checks_seen_failing.rst``); equivalence of the routed netlist with the RTL in ``make signoff`` (runs r18 and r19)
+
+Revision 4: release 1.2
+-----------------------
+
+The reviewer also worked the first cycles after reset, a table build beside
+a decoding bank, bank switches, packet restarts and core resets, entry to and
+exit from scan shift, the write-data hold relaxation under a gated clock, the
+gate's enable setup at SS and hold at FF, the fan-in walk of R20, skew and
+insertion with the gate in the branch, the static drop and the equivalence of
+the gate, and found no failing case there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R21
+     - Power "with the workload run of 1.1" reads as 1.1's activity. There every SRAM clock pin toggles twice a cycle, and a pin with no annotated activity takes the clock's default of the same rate, so the nine pins keep 9 x 1.345 pJ x 2 x 840 MHz = 20.34 mW and ``power_mw`` stays near 49.4 mW against 40.0 mW, whatever the gates do.
+     - medium
+     - Power is sign-off's ``power_mw`` of the ECO level (``signoff/mlsd_eco.toml``), whose power check simulates the bench's ``workload`` run on the ECO's final netlist, so each gated SRAM clock pin carries its own activity. ``power_mw`` at most 40.0 is a goal of that configuration; the aim is 38.0 mW.
+     - sign-off ``power`` and ``goals`` of ``mlsd_eco`` (run r20); ``make check-sram-duty``, which compares each SRAM clock pin's toggle rate in sign-off's activity with 2 x 840 MHz x its chip enable's duty, and fails on release 1.1's activity
+   * - R22
+     - An edge that the gate drops changes nothing at the ports, because an edge with ``ce_in`` low does nothing. A mutant that sticks the gate's enable at 1, or its test enable at 1, gives every SRAM every edge again, passes every bench run and the shift simulation, and loses the whole saving unseen.
+     - low
+     - Each wrapper holds two assertions: its SRAM's clock is high in the high phase of ``clk`` exactly when chip enable was high at the rising edge before it, and never while ``test_mode`` is high. Sign-off's mutant check simulates its own flattened copy of the RTL without assertions, so the gate mutants are planted as faults of the ECO configuration instead.
+     - sign-off ``faults`` of ``mlsd_eco``: the packet buffer's gate enable tied high and the reference SRAMs' test enables tied high each fail every bench run through ``sram_clock_follows_enable`` (run r20); the assertions run in every bench run on the patched RTL
+   * - R23
+     - The specification opens every gate in reset, but the plan gives the SRAM gates exactly the chip enable, and the narrowed R20 check accepts only that. A wrapper written to the first rule (enable = chip enable or reset) fails the check on all nine SRAMs; one written to the plan breaks the specification's rule.
+     - low
+     - The SRAM gates take exactly the chip enable with no reset term, because an SRAM has no reset and an edge with chip enable low does nothing; the specification states the exception (section "Test and power"). The gate stage and ``make check-sram-gates`` walk each SRAM clock pin back to ``clk`` and accept buffers and exactly one clock gate, the SRAM's own, whose enable comes from the driver of that SRAM's ``ce_in`` through buffers and hold cells and whose test enable is on a tie-low cell.
+     - sign-off ``faults`` of ``mlsd_eco``: ``make check-sram-gates`` fails on a copy of the layout whose gate enable is moved to the other packet-buffer SRAM's chip enable, and on one whose survivor gate is fed by the traceback unit's gate (run r20); the gate stage fails on the same two faults in the patched netlist (run r21, ``runs/checks_seen_failing.rst``)
+

@@ -9,23 +9,29 @@ names the run of ``runs/`` that measured it.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/mlsd/views/`` from the final
-routed layout, and ``make finish`` writes the GDS. The abstract, the timing
-models and the pin order are also kept in ``views/``, and sign-off holds them
-equal to the ones that ``make views`` writes.
+Release 1.2 is release 1.1's routed layout with a clock gate in front of
+each SRAM, taken in by a functional ECO. ``make eco-layout`` builds release
+1.1's layout into ``build/mlsd/`` and then the ECO's into
+``build/mlsd_eco/``, each with its GDS and its views in ``views/`` under the
+build folder. The abstract, the timing models and the pin order of release
+1.2 are also kept in ``views/``, and those of release 1.1 in
+``views/base/``; sign-off holds each set equal to the one that the build
+writes.
 
-Build the views of a release from a clean checkout of its commit with
-``make views`` (the README lists the releases and their commits). The
-figures below are those of release 1.1 (commit 8132d21), whose layout was
-first built in run r18 and rebuilt from a clean checkout in run r19.
-Release 1.1 keeps release 1.0's outline, macro positions, signal pins and
-supply pins, so a top placed around 1.0 takes 1.1 unchanged, but its
-abstract's obstructions and its timing models are new.
+Build the views of a release from a clean checkout of its commit (the README
+lists the releases and their commits). The figures below are those of
+release 1.2, from the ECO's run r20, unless they name another run.
+
+Release 1.2 keeps release 1.1's outline, macro positions, signal pins,
+supply pins and M7 straps. Its abstract has the same pins, the same supply
+pins and the same size as 1.1's; only obstruction shapes on M2 to M6 differ,
+where the ECO routed 55 nets again. Its timing models are new. A top placed
+around release 1.0 or 1.1 takes 1.2 unchanged.
 
 ======================= ==============================================================
 file                    contents
 ======================= ==============================================================
-``mlsd.gds``            layout, a copy of ``build/mlsd/8_final.gds``, merged with the
+``mlsd.gds``            layout, a copy of ``build/mlsd_eco/8_final.gds``, merged with the
                         seven-layer KLayout layers; the SRAMs are black boxes
 ``mlsd.lef``            abstract: size, signal pins, VDD and VSS pins at the M7 strap
                         ends, obstructions on M1 to M7
@@ -107,16 +113,30 @@ wide and 0.032 um deep on the die edge at each end of each strap, 210 pins
 for each net, in the abstract as in the database. Current enters each strap
 at its two ends and runs up to half the block's height along M7.
 
-The M7 straps and the supply pins are the same in release 1.0 and 1.1: 0.544
-um is the widest strap that M7 allows at this pitch. Release 1.1 made the
-block's M5 and M6 straps denser and wider instead.
+The M7 straps and the supply pins are the same in releases 1.0, 1.1 and
+1.2: 0.544 um is the widest strap that M7 allows at this pitch. Release 1.1
+made the block's M5 and M6 straps denser and wider instead, and release 1.2
+leaves the grid as it is.
 
-In the workload the block draws 49.4 mW at SS (run r18), 78 mA on each rail
-at 0.63 V, so each of the 210 strap ends of a rail carries 0.37 mA on
-average, more over the SRAMs, which draw 36.7 mW of the total. Fed at those
-ends with an ideal supply, the block's static drop at SS is 1.98% on VDD
-(12.5 mV) and 1.90% on VSS (12.0 mV), worst at mid-height on the west edge
-at the pins of the packet-buffer SRAMs. The specification's 2.5% is judged
+Budget the block at these figures, the bench's workload with the SRAMs'
+fixed 15.0 mW included:
+
+========= ============== ==============================================
+corner    power          source
+========= ============== ==============================================
+SS        35.2 mW        sign-off's power check, run r20 (1.1: 49.4 mW)
+TT        38.1 mW        ``make report-power`` from the same activity,
+                         run r20 (1.1: 52.3 mW)
+========= ============== ==============================================
+
+At SS that is 56 mA on each rail at 0.63 V, so each of the 210 strap ends of
+a rail carries 0.27 mA on average, more over the SRAMs, which draw 22.6 mW
+of the total. Fed at those ends with an ideal supply, the block's static drop
+at SS is 1.25% on VDD (7.85 mV) and 1.19% on VSS (7.51 mV) in run r20, against
+1.98% and 1.90% for release 1.1, worst at the pins of the packet-buffer
+SRAMs on the west edge. The SRAMs' share rests on the kit's SRAM model,
+which charges clock energy at every clock edge; a compiled SRAM whose
+internal clock already follows its enable would save less. The specification's 2.5% is judged
 at the block's pins, and your grid's drop up to the strap ends adds to it,
 so the chip's budget for a cell in the block is your drop at the block edges
 plus these figures.
@@ -125,23 +145,26 @@ Clocks
 ------
 
 ``clk`` enters at the middle of the south edge and reaches 7,895 sinks, nine
-of them SRAM clock pins, through 483 buffers and the 23 clock gates. Each
-SRAM has a branch of its own from the ungated tree, set to the mean arrival
-of its registers. Its insertion delay and skew inside the block, from the
-``clk`` pin to every register and SRAM clock pin, are:
+of them SRAM clock pins, through 474 buffers, the 23 clock gates of the
+units and the nine SRAM clock gates. Each SRAM has a branch of its own from
+the ungated tree, ending in its gate and set to the mean arrival of its
+registers. Its insertion delay and skew inside the block, from the ``clk``
+pin to every register and SRAM clock pin, are:
 
-======== ================ =========
-corner   insertion delay  skew
-======== ================ =========
-SS       260.1 ps         23.0 ps
-TT       190.7 ps         16.0 ps
-FF       152.8 ps         14.8 ps
-======== ================ =========
+======== ================ ========= ==========================
+corner   insertion delay  skew      release 1.1 (run r18)
+======== ================ ========= ==========================
+SS       261.2 ps         20.8 ps   260.1 ps, 23.0 ps
+TT       191.4 ps         15.1 ps   190.7 ps, 16.0 ps
+FF       154.5 ps         15.9 ps   152.8 ps, 14.8 ps
+======== ================ ========= ==========================
 
-Balance the resampler and the LDPC decoder to these figures (run r18, own
-clock tree check with the extracted parasitics, no derates). Release 1.0
-gave 298.6, 216.8 and 171.8 ps of insertion delay, so a top balanced to
-1.0 must take up to 38 ps more delay in its own branches to this block.
+Balance the resampler and the LDPC decoder to these figures (run r20, own
+clock tree check with the extracted parasitics, no derates, each SRAM pin
+measured behind its gate). A top balanced to release 1.1 stays within
+1.7 ps of them. Release 1.0 gave 298.6, 216.8 and 171.8 ps of insertion
+delay, so a top balanced to 1.0 must take up to 38 ps more delay in its own
+branches to this block.
 ``ring_clk`` is asynchronous to ``clk``, 100 MHz, and enters on the north
 edge among the ring pins. In scan shift both clocks run at 100 MHz.
 
@@ -183,7 +206,9 @@ Full scan in eight chains. Chains 0 to 6 run on ``clk`` with 1,126 or 1,127
 flops each and chain 7 on ``ring_clk`` with 107 flops, all with inverting
 scan flops. ``test_mode`` is static: 1 bypasses the reset synchronizers, so
 that the tester drives the resets, and holds every SRAM's chip enable low, so
-no SRAM is strobed while the chains shift. ``scan_en`` selects the scan path
+no SRAM is strobed while the chains shift. Since release 1.2 the SRAM clock
+gates follow the chip enable with their test enable tied low, so no SRAM
+clock pin toggles in shift either. ``scan_en`` selects the scan path
 in every flop and opens every clock gate. The own scan shift simulation of
 run r13 shifts 96 bits through every chain of the final netlist and sees no
 SRAM strobe.

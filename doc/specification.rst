@@ -555,8 +555,85 @@ instance                                         count   clocks, and open when
 ``traceback.block_gate``                         1       traceback block logic, while a block runs or a job waits
 ================================================ ======= ==============================================================
 
+Since release 1.2 each SRAM wrapper (``sram_256x64``, ``sram_64x256`` and
+``sram_256x128``) also gates its SRAM's clock with a gate of its own,
+``sram_gate``, which takes it in by a functional ECO on the routed layout of
+release 1.1 (section "SRAM clock gates"). These nine gates are the exception
+to the rule that every gate is open in reset:
+
+================================================ ======= ==============================================================
+instance                                         count   clocks, and open when
+================================================ ======= ==============================================================
+``*.memory.sram_gate``, one in each SRAM wrapper 9       its SRAM, exactly when the wrapper's chip enable is high; test enable tied low
+================================================ ======= ==============================================================
+
+The enable is exactly the net that drives the SRAM's ``ce_in``, with no reset
+term, because an SRAM holds no state that a reset sets, and an edge with chip
+enable low neither reads nor writes it. A reset term would open the gate for
+edges that do nothing. The test enable is tied low, because chip enable is
+held low while ``test_mode`` is high, so no SRAM gets an edge in scan shift,
+and in the sign-off's shift mode the SRAM pins are untimed. Each wrapper
+holds two assertions, run in every bench run: its SRAM's clock is high in
+the high phase of ``clk`` exactly when chip enable was high at the rising
+edge before it (``sram_clock_follows_enable``), and never while
+``test_mode`` is high (``sram_clock_quiet_in_test``).
+
 Cells are LVT. Repair may use SLVT on at most 25% of the instances, and RVT is
 allowed.
+
+Power
+~~~~~
+
+The target is at most 40.0 mW at SS in the bench's ``workload`` run, with an
+aim of 38.0 mW. It is the sign-off command's ``power_mw``, which simulates the
+workload on the final netlist and takes each net's activity from that
+simulation. Each SRAM counts its Liberty power and the specification's fixed
+basis of 2 mW for each reference SRAM and 1 mW for each other one, 15.0 mW
+in all.
+
+In the kit's SRAM model each rise and each fall of the clock pin costs
+1.345 pJ, whatever chip enable is, which is 2.26 mW for each SRAM at
+840 MHz. Release 1.1 clocks every SRAM on every cycle, so 20.3 mW of its
+power goes into SRAM clock edges, in most of them with chip enable low. The
+gates of release 1.2 pass an edge only when chip enable is high. Power by
+group at SS in the workload (sign-off's power check; release 1.1 in run r19,
+release 1.2 in run r20):
+
+========================= =========== ===========
+group                     1.1 (mW)    1.2 (mW)
+========================= =========== ===========
+SRAMs (macro)             36.72       22.59
+sequential                5.38        5.38
+combinational             5.30        5.30
+clock                     1.99        1.93
+total                     49.39       35.21
+of it, leakage            1.48        1.48
+========================= =========== ===========
+
+The SRAMs' figure holds the fixed 15.0 mW, so their Liberty power fell from
+21.72 to 7.59 mW. The clock group lost the nine last branch buffers and
+gained nine gates. Each SRAM's chip-enable duty in the workload, and the
+toggle rate of its clock pin in the sign-off's activity (run r20), agree as
+2 x 840 MHz x duty:
+
+================================= ============ ====================
+SRAMs                             duty         clock pin (edges/s)
+================================= ============ ====================
+reference store, six              0.4332       7.28e8
+packet buffer, two                0.0197       3.30e7
+survivor memory                   0.1130       1.90e8
+================================= ============ ====================
+
+``make check-sram-duty`` computes the duty from the workload's chip enable
+and compares it with the toggle rate of each clock pin in the sign-off's
+activity; on release 1.1's activity it fails on all nine SRAMs.
+``make report-power`` gives the same power from that activity at SS
+(35.30 mW) and TT (38.09 mW; release 1.1: 49.48 and 52.28 mW), with the
+fixed 15.0 mW added.
+
+The saving rests on the kit's model, which charges the SRAM's clock energy
+at every clock edge. A compiled SRAM whose internal clock already follows
+its enable would gain less from the gates.
 
 Verification
 ------------
@@ -564,6 +641,19 @@ Verification
 Sign-off's mutant check draws mutants from the RTL and runs every bench run on
 each. A mutant that survives is answered with a better test or with a proof
 that no port can see it.
+
+The mutant check simulates a flattened copy of the RTL without its
+assertions, and an SRAM clock gate that passes extra edges changes nothing
+at the ports, because an edge with chip enable low does nothing. The gates'
+own mutants are therefore planted as faults of the ECO level's sign-off
+configuration, each of which must fail:
+
+- the packet buffer's gate enable tied high, and the reference SRAMs' test
+  enables tied high: every bench run fails through the wrapper's assertion
+  ``sram_clock_follows_enable``;
+- a copy of the ECO layout whose packet-buffer gate takes the other
+  packet-buffer SRAM's chip enable, and one whose survivor gate is fed by the
+  traceback unit's gate: ``make check-sram-gates`` fails, naming the gate.
 
 Mutants that no port can see
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -784,6 +874,47 @@ after the mean arrival of its registers. The SRAM clock pins were the
 latest sinks of release 1.0, whose tree hung each SRAM on a copy of its
 nearest leaf buffer: 298.6 ps of insertion and 77.4 ps of skew at SS, with
 the clock of B1 63 ps after the mean of its registers.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The RTL of release 1.1 is frozen, so release 1.2 takes the SRAM clock gates
+in as a functional ECO. A patch adds the gate and its assertions to a copy of
+the three SRAM wrappers, and the copy is synthesized. The ECO stage then
+works on release 1.1's routed database:
+
+- Each gate takes the place of the last buffer of its SRAM's branch, in front
+  of the pin field, with its test enable on a tie-low cell of its own.
+- The gate and the first buffer of the branch are sized so that the SRAM's
+  clock stays at the mean arrival of its registers at SS, with the gate's
+  delay in it, and the edge at the 25 fF clock pin is no slower than the
+  slowest at a register. The sizes are chosen first where the cells stand and
+  then again among those that fit where the legalizer put them; every other
+  cell is locked meanwhile.
+- Only the nets on changed cells are routed again, incrementally.
+- Both modes are timed at SS and FF on extracted wires, and setup and hold
+  are repaired only if a path misses.
+- The fan-in of each SRAM clock pin is walked back to ``clk``: buffers and
+  exactly one clock gate may stand there, the SRAM's own, with its enable
+  driven by the driver of that SRAM's ``ce_in`` through buffers and hold
+  cells only. The stage fails on anything else, and ``make check-sram-gates``
+  repeats the walk on the final layout.
+
+The stage then refills and writes the database, DEF, GDS and views. In run
+r20 it added 18 cells (nine gates and nine tie cells), removed the nine last
+branch buffers, resized seven cells, moved two, and routed 55 nets again; the
+ports, pins, pin order, outline, placement and clock tree are otherwise those
+of release 1.1, as the sign-off's ``frozen`` check found. The survivor SRAM's
+gate is SLVT (``ICGx8DC``), because no LVT gate reached the mean of its
+registers within 3 ps. The estimates of the stage put every SRAM within
+1.7 ps of that mean.
+
+With the gates the tree has 474 buffers and 32 gates. The own clock check
+(run r20, extracted parasitics, no derates) gives 261.2 ps of insertion and
+20.8 ps of skew at SS, 191.4 and 15.1 ps at TT, and 154.5 and 15.9 ps at FF,
+each SRAM pin measured behind its gate. Each SRAM's clock lies between 5.8 ps
+before and 0.8 ps after the mean arrival of its registers at SS, 7.8 to 1.0 ps
+before it at TT and 10.0 to 0.1 ps before it at FF.
 
 Power grid
 ~~~~~~~~~~

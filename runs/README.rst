@@ -278,6 +278,30 @@ record of each run is in the file that the last column names.
      - 53,357
      - 7,844
      - ``r19_release_1_1.rst``
+   * - r20
+     - df39c51
+     - ECO level: SRAM gate stage, ``signoff-level`` with ``--record``:
+       own checks and equivalence PASS, SIGNOFF FAIL on ``equiv`` alone
+     - 0 (+58.6 worst)
+     - 0
+     - +19.0
+     - 0
+     - 0
+     - 53,366
+     - 7,849
+     - ``r20_eco_layout.rst``
+   * - r21
+     - b02b86f
+     - ECO level rebuilt in an empty folder; ``equiv``, ``rtl``, ``size``
+       against the ECO's netlist: PASS
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 53,366
+     - 7,849
+     - ``r21_eco_equivalence.rst``
 
 ``checks_seen_failing.rst`` records how each of the project's own checks was
 seen to fail on a bad input.

@@ -51,6 +51,21 @@ were copies under ``build/`` and are not kept.
    * - ``ir_end_fed`` (removed once the sign-off drop check fed the grid at the strap ends)
      - the floorplan database, which has no supply nets yet
      - ``FAIL no net VDD``
+   * - SRAM clock gate stage, netlist rules (release 1.2)
+     - scratch copies of the patched netlist: one whose gate of packet-buffer SRAM 0 takes SRAM 1's chip enable, one whose survivor gate is clocked from the traceback unit's gate ``traceback.block_gate.gate``; the stage run on each against release 1.1's routed database
+     - ``gates: FAIL the netlist's gate sample_buffer.gen_bank[0].memory.sram_gate takes _010682_, the SRAM's ce_in is _010764_``; ``gates: FAIL the netlist's gate survivor_memory.memory.sram_gate is not on clk``; exit 1 and no database in either case (run r21)
+   * - ``check_sram_gates``, and the gate stage's rules on the layout (release 1.2)
+     - copies of the ECO's final database damaged by ``tests/faults/damage_sram_gates.tcl``: the gate of packet-buffer SRAM 0 moved onto SRAM 1's chip enable; the survivor gate's clock moved behind ``traceback.block_gate.gate``
+     - ``FAIL the enable of sample_buffer.gen_bank[0].memory.sram_gate comes from _050531_/Y, the ce_in of sample_buffer.gen_bank[0].memory.memory from _050613_/Y``; ``FAIL the clock gate traceback.block_gate.gate (ICGx8DC_ASAP7_75t_SL) lies in the fan-in of survivor_memory.memory.memory/clk, where only survivor_memory.memory.sram_gate may`` and ``FAIL survivor_memory.memory.memory/clk has 2 clock gates in its fan-in, not exactly one`` (run r21; both are also faults of the ECO's sign-off configuration)
+   * - ``eco_netlist.py`` (release 1.2)
+     - the bad patched netlist above, whose packet-buffer gate takes the other SRAM's chip enable; a missing netlist
+     - ``eco_netlist: FAIL the gate sample_buffer.gen_bank[0].memory.sram_gate takes _010682_, its SRAM's ce_in is _010764_``; ``eco_netlist: FAIL cannot read a netlist``, exit 1 in both
+   * - ``sram_duty.py`` (release 1.2)
+     - the sign-off activity of release 1.1's workload, whose SRAM clock pins run on every cycle; a missing activity file
+     - FAIL on all nine SRAMs (run r20); ``sram_duty: FAIL cannot read /nonexistent/activity.tcl``, exit 1
+   * - ``report_power.tcl`` (release 1.2)
+     - a missing activity file
+     - ``report_power: FAIL no file /nonexistent/activity.tcl`` and ``report_power: FAIL no figure``, make's exit status 2
    * - ``check_floorplan``
      - placed DEF with A0 turned from FN to N; placed DEF with ``dec_valid`` moved to the west edge
      - ``FAIL orientation_A0 ... is R0, FN (MY) wanted``; ``FAIL pin_sides ... dec_valid on the west edge, east wanted``
