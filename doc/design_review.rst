@@ -227,15 +227,15 @@ the gate, and found no failing case there.
      - Power "with the workload run of 1.1" reads as 1.1's activity. There every SRAM clock pin toggles twice a cycle, and a pin with no annotated activity takes the clock's default of the same rate, so the nine pins keep 9 x 1.345 pJ x 2 x 840 MHz = 20.34 mW and ``power_mw`` stays near 49.4 mW against 40.0 mW, whatever the gates do.
      - medium
      - Power is sign-off's ``power_mw`` of the ECO level (``signoff/mlsd_eco.toml``), whose power check simulates the bench's ``workload`` run on the ECO's final netlist, so each gated SRAM clock pin carries its own activity. ``power_mw`` at most 40.0 is a goal of that configuration; the aim is 38.0 mW.
-     - sign-off ``power`` and ``goals`` of ``mlsd_eco`` (run r20); ``make check-sram-duty``, which compares each SRAM clock pin's toggle rate in sign-off's activity with 2 x 840 MHz x its chip enable's duty, and fails on release 1.1's activity
+     - sign-off ``power`` and ``goals`` of ``mlsd_eco`` (runs r20 and r22); ``make check-sram-duty``, which compares each SRAM clock pin's toggle rate in sign-off's activity with 2 x 840 MHz x its chip enable's duty, and fails on release 1.1's activity
    * - R22
      - An edge that the gate drops changes nothing at the ports, because an edge with ``ce_in`` low does nothing. A mutant that sticks the gate's enable at 1, or its test enable at 1, gives every SRAM every edge again, passes every bench run and the shift simulation, and loses the whole saving unseen.
      - low
      - Each wrapper holds two assertions: its SRAM's clock is high in the high phase of ``clk`` exactly when chip enable was high at the rising edge before it, and never while ``test_mode`` is high. Sign-off's mutant check simulates its own flattened copy of the RTL without assertions, so the gate mutants are planted as faults of the ECO configuration instead.
-     - sign-off ``faults`` of ``mlsd_eco``: the packet buffer's gate enable tied high and the reference SRAMs' test enables tied high each fail every bench run through ``sram_clock_follows_enable`` (run r20); the assertions run in every bench run on the patched RTL
+     - sign-off ``faults`` of ``mlsd_eco``: the packet buffer's gate enable tied high and the reference SRAMs' test enables tied high each fail every bench run through ``sram_clock_follows_enable`` (runs r20 and r22); the assertions run in every bench run on the patched RTL
    * - R23
      - The specification opens every gate in reset, but the plan gives the SRAM gates exactly the chip enable, and the narrowed R20 check accepts only that. A wrapper written to the first rule (enable = chip enable or reset) fails the check on all nine SRAMs; one written to the plan breaks the specification's rule.
      - low
      - The SRAM gates take exactly the chip enable with no reset term, because an SRAM has no reset and an edge with chip enable low does nothing; the specification states the exception (section "Test and power"). The gate stage and ``make check-sram-gates`` walk each SRAM clock pin back to ``clk`` and accept buffers and exactly one clock gate, the SRAM's own, whose enable comes from the driver of that SRAM's ``ce_in`` through buffers and hold cells and whose test enable is on a tie-low cell.
-     - sign-off ``faults`` of ``mlsd_eco``: ``make check-sram-gates`` fails on a copy of the layout whose gate enable is moved to the other packet-buffer SRAM's chip enable, and on one whose survivor gate is fed by the traceback unit's gate (run r20); the gate stage fails on the same two faults in the patched netlist (run r21, ``runs/checks_seen_failing.rst``)
+     - sign-off ``faults`` of ``mlsd_eco``: ``make check-sram-gates`` fails on a copy of the layout whose gate enable is moved to the other packet-buffer SRAM's chip enable, and on one whose survivor gate is fed by the traceback unit's gate (runs r20 and r22); the gate stage fails on the same two faults in the patched netlist (run r21, ``runs/checks_seen_failing.rst``)
 

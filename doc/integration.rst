@@ -20,7 +20,8 @@ writes.
 
 Build the views of a release from a clean checkout of its commit (the README
 lists the releases and their commits). The figures below are those of
-release 1.2, from the ECO's run r20, unless they name another run.
+release 1.2, from the ECO's first run r20, which the release run r22 gave
+again unchanged, unless they name another run.
 
 Release 1.2 keeps release 1.1's outline, macro positions, signal pins,
 supply pins and M7 straps. Its abstract has the same pins, the same supply

@@ -302,6 +302,18 @@ record of each run is in the file that the last column names.
      - 53,366
      - 7,849
      - ``r21_eco_equivalence.rst``
+   * - r22
+     - a17a792
+     - release 1.2: clean checkout, ``make signoff`` PASS on both levels,
+       ``--release`` PASS on ``mlsd_eco``
+     - 0 (+58.6 worst)
+     - 0
+     - +19.0
+     - 0
+     - 0
+     - 53,366
+     - 7,849
+     - ``r22_release_1_2.rst``
 
 ``checks_seen_failing.rst`` records how each of the project's own checks was
 seen to fail on a bad input.

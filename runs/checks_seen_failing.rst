@@ -62,7 +62,7 @@ were copies under ``build/`` and are not kept.
      - ``eco_netlist: FAIL the gate sample_buffer.gen_bank[0].memory.sram_gate takes _010682_, its SRAM's ce_in is _010764_``; ``eco_netlist: FAIL cannot read a netlist``, exit 1 in both
    * - ``sram_duty.py`` (release 1.2)
      - the sign-off activity of release 1.1's workload, whose SRAM clock pins run on every cycle; a missing activity file
-     - FAIL on all nine SRAMs (run r20); ``sram_duty: FAIL cannot read /nonexistent/activity.tcl``, exit 1
+     - ``sram_duty: FAIL 9 of 9 SRAM clock pins do not follow their chip enable``, each pin at 1.681e+09 toggles a second (runs r20 and r22); ``sram_duty: FAIL cannot read /nonexistent/activity.tcl``, exit 1
    * - ``report_power.tcl`` (release 1.2)
      - a missing activity file
      - ``report_power: FAIL no file /nonexistent/activity.tcl`` and ``report_power: FAIL no figure``, make's exit status 2
