@@ -95,7 +95,8 @@ macro_mw.fakeram_256x128 = 1.0
 figure = "bench_cycles_per_bit"
 max = 22.01
 
-# Outline frozen with the twelve-lane RTL: die 230.634 x 165.510 um
+# Outline derived at 50% utilization and 1.4:1 from the release 2.0
+# synthesis: die 226.854 x 162.810 um
 [[goal]]
 figure = "die_area_um2"
-max = 38173
+max = 36935
