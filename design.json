@@ -71,7 +71,7 @@
       "+test=estimate_errors",
       "+test=overflow",
       "+test=holdoff",
-      "+test=core_reset",
+      "+test=core_reset +then=sram_test_mode",
       "+test=ring",
       "+test=ring_reset",
       "+test=metric_shift",

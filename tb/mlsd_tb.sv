@@ -83,6 +83,18 @@ module mlsd_tb #(
     cycle <= cycle + 1;
   end
 
+  // Arm the SRAM models' check while test_mode is high. Set the flag a
+  // quarter period after test_mode rises, because a gated SRAM clock falls at
+  // the same falling edge of clk that drives test_mode high.
+  always @(test_mode) begin
+    if (test_mode !== 1'b1) begin
+      sram_watch::test_mode_high = 1'b0;
+    end else begin
+      #(period_ns / 4.0);
+      sram_watch::test_mode_high = test_mode === 1'b1;
+    end
+  end
+
   // Error reporting
   int errors = 0;
   string test_name = "workload";
@@ -1847,7 +1859,142 @@ module mlsd_tb #(
     check_counters(32'd0);
   endtask
 
+  // SRAM traffic in test mode
+  localparam int TEST_LEAD_CYCLES = 3500;
+  localparam int TEST_WINDOW_CYCLES = 4000;
+
+  bit sender_stop = 0;
+  bit sender_done = 0;
+
+  task automatic test_sram_test_mode();
+    int estimates_before;
+    int ring_resets_before;
+    longint table_taken;
+    longint window_start;
+
+    load_case("workload");
+    arm_watchdog(decode_budget(0, 2) + 2 * TABLE_CYCLES + TEST_LEAD_CYCLES +
+                 2 * TEST_WINDOW_CYCLES);
+
+    // Decode packet 1 while the table of packet 2 is built. By then every
+    // word of the packet buffer and of the survivor SRAM has been written,
+    // so the read data that the SRAMs hold through test mode are known.
+    note("phase: SRAM traffic in mission mode");
+    estimates_before = estimates_done;
+    for (int p = 0; p < 3; p++) begin
+      queue_estimate(p);
+    end
+    expect_packet(0);
+    expect_packet(1);
+    sender_stop = 0;
+    sender_done = 0;
+    fork
+      begin
+        send_packet(0, CYCLES_PER_BIT);
+        send_packet(1, CYCLES_PER_BIT);
+        for (int w = 0; w < packet_size[2] && !sender_stop; w++) begin
+          send_words(2, w, 1, CYCLES_PER_BIT);
+        end
+        sender_done = 1;
+      end
+    join_none
+    while (estimates_done < estimates_before + 3) begin
+      @(negedge clk);
+    end
+    table_taken = cycle;
+    note("estimate 2 taken, its table is built while packet 1 decodes");
+
+    // Let the first traceback blocks of packet 1 leave in mission mode
+    while (cycle < table_taken + TEST_LEAD_CYCLES) begin
+      @(negedge clk);
+    end
+
+    // Suspend the output checks, which test mode leaves undefined
+    checking = 0;
+    judge_outputs = 0;
+    core_quiet = 1;
+    build_watch = 0;
+    ring_checks_on = 0;
+
+    // Capture window
+    test_mode = 1'b1;
+    window_start = cycle;
+    note("phase: test_mode high with scan_en low");
+    repeat (TEST_WINDOW_CYCLES) @(negedge clk);
+    note($sformatf("capture window: cycles %0d to %0d", window_start, cycle));
+
+    // Shift window
+    scan_en = 1'b1;
+    window_start = cycle;
+    note("phase: test_mode high with scan_en high");
+    repeat (TEST_WINDOW_CYCLES) @(negedge clk);
+    scan_en = 1'b0;
+    note($sformatf("shift window: cycles %0d to %0d", window_start, cycle));
+    sender_stop = 1;
+    while (!sender_done) begin
+      @(negedge clk);
+    end
+
+    // Reset both domains while test_mode is still high. The synchronizers
+    // are bypassed in test mode, so the state that scan shift left in the
+    // netlist never runs in mission mode.
+    note("phase: ring and core reset, test_mode falling during both");
+    ring_resets_before = ring_resets_done;
+    ring_reset_request = 24;
+    while (ring_rst_n !== 1'b0) begin
+      @(negedge clk);
+    end
+    // Lower test_mode halfway through the core reset, once the core's
+    // synchronizer holds the reset as well
+    fork
+      begin
+        repeat (51) @(negedge clk);
+        test_mode = 1'b0;
+        note("test_mode low");
+      end
+    join_none
+    core_reset(100);
+    judge_outputs = 1;
+    checking = 1;
+    while (ring_resets_done == ring_resets_before) begin
+      @(negedge clk);
+    end
+    repeat (12) @(posedge ring_clk);
+    expect_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL after the resets");
+
+    // Decode a packet from the reset state
+    note("phase: packet after test mode");
+    queue_estimate(3);
+    expect_packet(3);
+    send_packet(3, CYCLES_PER_BIT);
+    wait_decisions();
+    check_counters(32'd0);
+    expect_register(ADDR_ESTIMATE_ERROR_COUNT, 0, "ESTIMATE_ERROR_COUNT");
+    expect_register(ADDR_OVERFLOW_COUNT, 0, "OVERFLOW_COUNT");
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "lengths": test_lengths();
+      "b2b512": test_b2b512();
+      "clipped": test_clipped();
+      "estimate_errors": test_estimate_errors();
+      "overflow": test_overflow();
+      "holdoff": test_holdoff();
+      "core_reset": test_core_reset();
+      "ring": test_ring();
+      "ring_reset": test_ring_reset();
+      "metric_shift": test_metric_shift();
+      "gaps": test_gaps();
+      "sram_test_mode": test_sram_test_mode();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // Main sequence
+  string then_name;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("mlsd_tb: test %s, clk period %0.3f ns", test_name, period_ns);
@@ -1871,27 +2018,27 @@ module mlsd_tb #(
     repeat (12) @(posedge ring_clk);
     core_window = 0;
 
-    case (test_name)
-      "workload": test_workload();
-      "lengths": test_lengths();
-      "b2b512": test_b2b512();
-      "clipped": test_clipped();
-      "estimate_errors": test_estimate_errors();
-      "overflow": test_overflow();
-      "holdoff": test_holdoff();
-      "core_reset": test_core_reset();
-      "ring": test_ring();
-      "ring_reset": test_ring_reset();
-      "metric_shift": test_metric_shift();
-      "gaps": test_gaps();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+
+    // Run a second test behind the first
+    if ($value$plusargs("then=%s", then_name)) begin
+      test_name = then_name;
+      note($sformatf("test %s follows", then_name));
+      run_test(then_name);
+    end
 
     // Nothing may follow the last expected beat
     repeat (300) @(negedge clk);
     if (expect_queue.size() > 0) begin
       fail($sformatf("%0d packets still expected", expect_queue.size()));
     end
+
+    // Report SRAM activity that the SRAM models saw in test mode
+    if (sram_watch::strobes > 0 || sram_watch::clock_edges > 0) begin
+      fail($sformatf("SRAM activity in test mode: %0d strobes, %0d clock edges",
+                     sram_watch::strobes, sram_watch::clock_edges));
+    end
+
     note($sformatf("%0d beats, %0d packets, %0d errors", beats_received, packets_done, errors));
     if (errors > 0) begin
       $display("BENCH FAIL");

@@ -1,4 +1,6 @@
 // Survivor SRAM model
+`include "tb/macros/sram_watch.svh"
+
 module fakeram_256x128 (
   rd_out,
   addr_in,
@@ -44,6 +46,23 @@ module fakeram_256x128 (
     end
     strobe_coming = edges >= 8 && ce_in === 1'b1 && we_in === 1'b1;
     data_before = wd_in;
+  end
+
+  // Flag a strobe while the testbench holds test_mode high. An unknown chip
+  // enable at the edge counts as a strobe.
+  always @(posedge clk) begin
+    if (sram_watch::test_mode_high && ce_in !== 1'b0) begin
+      sram_watch::strobes++;
+      $error("%m: strobe in test mode (ce_in %b)", ce_in);
+    end
+  end
+
+  // Flag every clock edge, rising or falling, while the flag is set
+  always @(clk) begin
+    if (sram_watch::test_mode_high) begin
+      sram_watch::clock_edges++;
+      $error("%m: clock edge in test mode (clk %b)", clk);
+    end
   end
 
 endmodule
