@@ -15,7 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: model-test bench test ci early function signoff check-port-sets bench-eight-lanes
+.PHONY: model-test bench test ci early function signoff check-port-sets check-sram-test-mode bench-eight-lanes
 
 model-test:
 	python3 model/selftest.py
@@ -31,6 +31,14 @@ early: $(BUILD)/4_place.def
 # Metric-array port sets against the schedule model, at twelve and eight lanes
 check-port-sets:
 	@SIM="$(SIM)" python3 scripts/check_port_sets.py --work $(BUILD)/checks/port_sets
+
+# Each SRAM wrapper's enable in test mode, counted in an RTL run of the
+# bench's test-mode sequence; SRAM_TEST_PLUSARGS runs another entry
+SRAM_TEST_PLUSARGS ?=
+
+check-sram-test-mode:
+	@SIM="$(SIM)" python3 scripts/check_sram_test_mode.py --work $(BUILD)/checks/sram_test_mode \
+		$(if $(SRAM_TEST_PLUSARGS),--plusargs "$(SRAM_TEST_PLUSARGS)")
 
 # The bench at eight lanes, on a copy of the RTL whose top defaults to eight
 EIGHT_LANES := $(BUILD)/eight_lanes
@@ -52,7 +60,7 @@ bench-eight-lanes:
 	echo "bench-eight-lanes: PASS $(words $(EIGHT_LANES_TESTS)) runs at eight lanes"
 
 # Each step runs even when an earlier one failed, and the last line counts them
-CI_STEPS := model-test check-port-sets bench-eight-lanes function check-floorplan equiv early
+CI_STEPS := model-test check-port-sets check-sram-test-mode bench-eight-lanes function check-floorplan equiv early
 
 function:
 	signoff run signoff/mlsd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
