@@ -145,9 +145,18 @@ build = "make --no-print-directory BUILD=$build damage-sram-gates DAMAGE=unit_ga
 command = "make --no-print-directory BUILD=$build check-sram-gates"
 says = "the clock gate traceback.block_gate.gate"
 
-# The scan shift check on the placed layout of an RTL whose packet buffer and
-# survivor SRAMs take chip enable in test mode, as mutants 13 and 14 do, which
-# the bench cannot see
+# SRAMs that take chip enable in test mode, as mutants 13 and 14 do in the
+# packet buffer and survivor wrappers: the bench's test-mode run fails on a
+# strobe at the SRAM pins, and so does the scan shift check on the placed layout
+[[fault]]
+name = "sram_enable_in_test_mode_bench"
+patch = "tests/faults/sram_enable_in_test_mode.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reference_enable_in_test_mode.patch"
+fails = "bench"
+
 [[fault]]
 name = "sram_enable_in_test_mode"
 patch = "tests/faults/sram_enable_in_test_mode.patch"
