@@ -8,8 +8,9 @@ reading of the plan and the requirements, a third (R14 to R18) from the
 review of plan revision 2, which moved the design from eight to twelve lanes,
 a fourth (R19 and R20) from the review of plan revision 3, which made
 release 1.1, a fifth (R21 to R23) from the review of plan revision 4,
-which made release 1.2, and a sixth (R24 to R28) from the review of plan
-revision 5, which made release 2.0.
+which made release 1.2, a sixth (R24 to R28) from the review of plan
+revision 5, which made release 2.0, and a seventh (R29) from the review of
+plan revision 6, which signed release 2.0 off.
 Each row names the test or run that covers it. Bench runs are named by their
 ``+test`` argument.
 
@@ -283,3 +284,21 @@ and the retirement of the ECO level, and found no failing case there.
      - low
      - The integration notes list every view that changes against release 1.2 and give release 2.0's insertion delay at each corner, to which the top balances the resampler and decoder again.
      - the integration notes' table of changes and insertion per corner, from the own clock check of the release run (run r25)
+
+Revision 6: release 2.0 sign-off
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R29
+     - Through ``clock_gate``, each SRAM wrapper's ``chip_enable = enable & !test_mode`` drives a module port, and the mutant draw takes in its ``test_mode`` term. Stuck at 1 in the packet-buffer bank 1 and survivor wrappers (mutants 13 and 14), it lets those SRAMs read and write in test mode. No bench run had SRAM traffic while ``test_mode`` was high, and the wrappers' assertions are not in the RTL that the draw reads, so both mutants survived and the draw gave 25 of 30 against 26.
+     - medium
+     - A bench run with all nine SRAMs active while ``test_mode`` is high, once in capture and once in shift, fails on any SRAM strobe or SRAM clock edge in test mode, checked at the SRAM models' pins, and then resets both domains and decodes a packet against the model. The design and the draw do not change.
+     - the run ``core_reset`` followed by ``sram_test_mode`` on the RTL and on both netlists (sign-off ``bench`` and ``gatesim``) and in the mutant draw, run r26; ``make check-sram-test-mode`` counts each SRAM's enable in both windows (in CI); sign-off faults: the packet-buffer and survivor wrappers, and the reference-store wrapper, each without the ``test_mode`` term, fail the bench (run r26)

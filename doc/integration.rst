@@ -19,6 +19,12 @@ the build writes. Build the views of an earlier release from a clean checkout
 of its commit (the README lists the releases and their commits). The figures
 below are those of release 2.0 from run r24, unless they name another run.
 
+The signed-off release 2.0 differs from its candidate, commit 5d3fd1d, only in
+the testbench, the sign-off configuration and the documents. Its RTL, layout
+and views are those of the candidate: the DEF, the netlists, the abstract, the
+timing models and the pin order are byte for byte the same, and the GDS
+differs only in its time stamps (run r26).
+
 ======================= ==============================================================
 file                    contents
 ======================= ==============================================================

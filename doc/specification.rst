@@ -10,7 +10,7 @@ is hardened flat in ASAP7 on a seven-layer stack (M1 to M7) and runs at
 840 MHz, eight times the 105 MHz converter clock.
 
 The detector is built from ``LANES`` branch-metric lanes, a parameter of the
-top. The layout is built with twelve lanes, and eight lanes still build.
+top. The layout is signed off with twelve lanes, and eight lanes still build.
 The ports, protocols and registers are given in "Interface of mlsd". This page
 defines the arithmetic, which the reference model under ``model/`` follows bit
 for bit, and derives the sizes and margins of the design.
@@ -699,18 +699,26 @@ planted as faults of the sign-off configuration, each of which must fail:
 - a copy of the layout whose packet-buffer gate takes the other
   packet-buffer SRAM's chip enable, and one whose survivor gate is fed by the
   traceback unit's gate: ``make check-sram-gates`` fails, naming the gate;
-- the chip enable of the packet buffer and survivor SRAMs without its ``test_mode`` term:
-  ``make check-scan-shift`` fails on the placed layout, because the SRAMs are
-  strobed in scan shift.
+- the chip enable of the packet buffer and survivor SRAMs without its
+  ``test_mode`` term: the bench's ``sram_test_mode`` run fails at the SRAM
+  models' pins, and ``make check-scan-shift`` fails on the placed layout,
+  because the SRAMs are strobed in scan shift;
+- the chip enable of the reference SRAMs without its ``test_mode`` term: the
+  ``sram_test_mode`` run fails.
+
+The ``sram_test_mode`` run keeps all nine SRAMs busy when ``test_mode``
+rises, and ``make check-sram-test-mode`` shows that it does: in an RTL run it
+counts, for each SRAM wrapper, the cycles in which the wrapper's enable is
+high while ``test_mode`` is high, and fails if any count of the capture or the
+shift window is zero.
 
 Mutants that no port can see
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutants below survived the bench on the twelve-lane RTL of release 2.0
-(run r23: 25 of the 30 drawn over all modules caught, 19 of the 20 drawn in
+The mutants below survive the bench on the twelve-lane RTL of release 2.0
+(run r26: 27 of the 30 drawn over all modules caught, 19 of the 20 drawn in
 control logic). They are numbered as in the check's list, and each argument
-assumes the input rules of "Interface of mlsd". Mutants 13 and 14 are the
-exception: a port can see them, but only with SRAM traffic in test mode.
+assumes the input rules of "Interface of mlsd".
 
 Mutant 0 inverts the reset value of ``release_settle`` in
 ``packet_sequencer``, so it is 1 after a reset. Its only reader is the clear
@@ -769,14 +777,11 @@ check uses, the tags are invalid anyway.
 
 Mutants 13 and 14 stick the ``!test_mode`` term of ``chip_enable = enable &
 !test_mode`` at 1 in ``sram_256x64`` (packet buffer bank 1) and
-``sram_256x128`` (survivor memory). In mission mode ``test_mode`` is low and
-nothing changes. In test mode the mutant lets its SRAM read and write, where
-the design holds it idle, which changes the decisions of a packet decoded in
-test mode. The bench raises ``test_mode`` only across a core reset, while no
-SRAM is enabled, so it cannot see them, and this stays a weakness of the
-bench. ``make check-scan-shift`` sees the change on the placed layout: with
-the term gone the SRAM is strobed while the chains shift, and the check fails
-(a fault of the sign-off configuration for both wrappers).
+``sram_256x128`` (survivor memory), so that SRAM reads and writes in test
+mode. They survived the bench of the release 2.0 candidate (run r23), whose
+only use of ``test_mode`` was a core reset with every SRAM idle. The
+``sram_test_mode`` run, which follows ``core_reset`` in the same bench run,
+now catches both: the SRAM models see a strobe in test mode (run r26).
 
 The write compare of release 1.2 that survived as mutant 103 (port 0 against
 location 52) is gone, since location 52 is not in port 0's set at twelve

@@ -87,6 +87,12 @@ were copies under ``build/`` and are not kept.
    * - idle-unit assertions (run r23)
      - the array's RTL with every unit writing back in every cycle (``tests/faults/idle_unit_write_back.patch``)
      - every bench run failed, first on ``set_check[2].write_inside_set`` (column 1's idle port writing outside its set)
+   * - ``check_sram_test_mode`` (run r26)
+     - the bench's ``ring`` run (``SRAM_TEST_PLUSARGS=+test=ring``), which has no SRAM traffic in test mode
+     - all nine wrappers at ``capture 0 shift 0``, then ``FAIL enable never high in test mode at 18 of 18``
+   * - SRAM check of test mode in the SRAM models (run r26)
+     - the RTL without the ``test_mode`` term of the chip enable in the packet-buffer and survivor wrappers (``tests/faults/sram_enable_in_test_mode.patch``), and in the reference-store wrapper (``tests/faults/reference_enable_in_test_mode.patch``)
+     - in the four-state simulator ``SRAM activity in test mode: 1496 strobes, 2992 clock edges`` and 24,110 strobes and 48,220 clock edges, then ``BENCH FAIL``; in Verilator the first ``strobe in test mode (ce_in 1)`` ends the run
    * - model self-test
      - phase table row (-1, +1) changed from (3, 1) to (1, 3)
      - exit 1, 19 checks failed, noise-free packets with 14 to 232 bit errors
