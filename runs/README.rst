@@ -352,6 +352,19 @@ record of each run is in the file that the last column names.
      - 47,306
      - 7,137
      - ``r25_release_2_0.rst``
+   * - r26
+     - fdc4b42
+     - release 2.0 signed off: the bench run ``sram_test_mode``, clean
+       checkout, ``make signoff SIGNOFF_ARGS=--release`` (SIGNOFF PASS, mutants
+       27 of 30), CI 8 passed
+     - 0 (+52.7 worst)
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 47,306
+     - 7,137
+     - ``r26_release_2_0_signoff.rst``
 
 ``checks_seen_failing.rst`` records how each of the project's own checks was
 seen to fail on a bad input.
