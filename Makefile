@@ -1,15 +1,37 @@
 # mlsd build
 #
-# make            synthesis through placement
-# make ci         the checks of continuous integration
-# make test       model self-test and testbench through the sign-off command
-# make signoff    the layout from a clean checkout to GDS, with the own
-#                 checks, equivalence and sign-off
+# make                    synthesis through placement
+# make ci                 the checks of continuous integration
+# make test               model self-test and testbench through the sign-off command
+# make signoff            the standard outline from a clean checkout to GDS, with
+#                         the own checks, equivalence and sign-off of mlsd
+# make signoff-compact    the same for the compact outline, a candidate that is
+#                         not signed off, against mlsd_compact
+#
+# OUTLINE selects the outline: standard (the default, release 2.0's, signed
+# off) or compact (release 2.1's). Each has its targets file in
+# flow/outlines/, its build folder and its sign-off configuration.
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 THREADS ?= 4
-BUILD := build/mlsd
+OUTLINE ?= standard
+CONFIG_standard := mlsd
+CONFIG_compact := mlsd_compact
+CONFIG := $(CONFIG_$(OUTLINE))
+ifeq ($(CONFIG),)
+$(error OUTLINE is "$(OUTLINE)": standard or compact)
+endif
+BUILD := build/$(CONFIG)
+export OUTLINE
+
+# A build folder holds one outline, named in its outline file at the floorplan
+BUILT_OUTLINE := $(strip $(shell cat $(BUILD)/outline 2>/dev/null))
+ifneq ($(BUILT_OUTLINE),)
+ifneq ($(BUILT_OUTLINE),$(OUTLINE))
+$(error $(BUILD) holds the $(BUILT_OUTLINE) outline, not $(OUTLINE))
+endif
+endif
 
 include tools/tools.mk
 include flow/flow.mk
@@ -26,7 +48,12 @@ bench:
 test: model-test bench
 
 early: $(BUILD)/4_place.def
-	signoff run signoff/mlsd.toml --early $(BUILD)/4_place.def --out build/signoff/early
+	signoff run signoff/$(CONFIG).toml -D build=$(BUILD) --early $(BUILD)/4_place.def --out build/signoff/early_$(CONFIG)
+
+# The compact outline's placement, floorplan check and early sign-off
+.PHONY: place-compact check-floorplan-compact early-compact
+place-compact check-floorplan-compact early-compact:
+	@$(MAKE) --no-print-directory $(patsubst %-compact,%,$@) OUTLINE=compact
 
 # Metric-array port sets against the schedule model, at twelve and eight lanes
 check-port-sets:
@@ -60,7 +87,8 @@ bench-eight-lanes:
 	echo "bench-eight-lanes: PASS $(words $(EIGHT_LANES_TESTS)) runs at eight lanes"
 
 # Each step runs even when an earlier one failed, and the last line counts them
-CI_STEPS := model-test check-port-sets check-sram-test-mode bench-eight-lanes function check-floorplan equiv early
+CI_STEPS := model-test check-port-sets check-sram-test-mode bench-eight-lanes function check-floorplan equiv early \
+	check-floorplan-compact early-compact
 
 function:
 	signoff run signoff/mlsd.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -83,17 +111,27 @@ ci:
 # SRAM clock pin's toggle rate in that run's activity against its chip
 # enable's duty, and the power at TT for the top's budget
 # Every part runs even when an earlier one failed, and the target fails when
-# any of them failed. Only a last line of SIGNOFF PASS passes, because an open
-# item leaves the command's exit status at 0. SIGNOFF_ARGS adds options such
-# as --record or --release to the sign-off run.
+# any of them failed. An open item leaves the command's exit status at 0, so
+# the verdict is read from its report: the standard outline passes only on
+# SIGNOFF PASS; the compact outline, a candidate with its die-area goal open,
+# passes only on SIGNOFF OPEN with that goal as its one open item and its one
+# row in signoff/pending, so that any other failure fails the target.
+# SIGNOFF_ARGS adds options such as --record or --release to the sign-off run.
 SIGNOFF_ARGS ?=
-SIGNOFF_OUT ?= build/signoff/$(notdir $(BUILD))
+SIGNOFF_OUT ?= build/signoff/$(CONFIG)
+SIGNOFF_EXPECT_standard := --verdict PASS
+SIGNOFF_EXPECT_compact := --verdict OPEN --open goals:die_area_um2
+SIGNOFF_DONE_standard := signoff: PASS own checks, equivalence, sign-off, SRAM duty and power; mlsd, the standard outline, is signed off
+SIGNOFF_DONE_compact := signoff: PASS as a candidate: own checks, equivalence, SRAM duty and power pass, and sign-off is OPEN on the die-area goal alone; mlsd_compact, the compact outline, is NOT signed off
 
-.PHONY: signoff-layout
+.PHONY: signoff-layout signoff-compact
 
 signoff:
-	@$(MAKE) --no-print-directory finish views || { echo "signoff: FAIL in the layout"; exit 1; }
+	@$(MAKE) --no-print-directory finish views || { echo "signoff: FAIL in the layout of the $(OUTLINE) outline"; exit 1; }
 	@$(MAKE) --no-print-directory signoff-layout
+
+signoff-compact:
+	@$(MAKE) --no-print-directory signoff OUTLINE=compact
 
 # The same on a layout already built
 signoff-layout:
@@ -101,10 +139,11 @@ signoff-layout:
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/8_final.odb || failed="$$failed equivalence"; \
 	mkdir -p $(dir $(SIGNOFF_OUT)); \
-	signoff run signoff/mlsd.toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
-	tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
+	signoff run signoff/$(CONFIG).toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	python3 scripts/signoff_verdict.py --log $(SIGNOFF_OUT).log --report $(SIGNOFF_OUT)/report.json \
+		--pending signoff/pending --config $(CONFIG) $(SIGNOFF_EXPECT_$(OUTLINE)) || failed="$$failed sign-off"; \
 	for after in check-sram-duty report-power; do \
 		$(MAKE) --no-print-directory $$after POWER_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl || failed="$$failed $$after"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: PASS own checks, equivalence, sign-off, SRAM duty and power"
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed ($(OUTLINE) outline, $(CONFIG))"; exit 1; fi; \
+	echo "$(SIGNOFF_DONE_$(OUTLINE))"

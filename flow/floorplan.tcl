@@ -130,7 +130,18 @@ foreach line [split [read $tracks_file] \n] {
 close $tracks_file
 
 # Find the macros by role
-set roles {packet_west packet_east A1 A0 B1 B0 C0 C1 survivor}
+set roles $target(roles)
+set packet_roles [lsearch -all -inline $roles packet_*]
+set macro_kind {}
+foreach role $roles {
+    if {$role in $packet_roles} {
+        dict set macro_kind $role packet
+    } elseif {$role eq "survivor"} {
+        dict set macro_kind $role survivor
+    } else {
+        dict set macro_kind $role reference
+    }
+}
 set macro_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -160,16 +171,31 @@ proc master_size {inst} {
     return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-lassign [master_size $macro_inst(packet_west)] packet_width packet_height
+lassign [master_size $macro_inst([lindex $packet_roles 0])] packet_width packet_height
 lassign [master_size $macro_inst(A0)] reference_width reference_height
 lassign [master_size $macro_inst(survivor)] survivor_width survivor_height
 lassign $target(halo,reference) - edge_halo
 
 # Derive columns A and B from the core width
-# Column A stands flush with the west edge. The east channel takes its share
-# of the free width, and the lanes, the centre and the C row share the rest.
-set free_width [expr {$core_width - 2 * $reference_width - $survivor_width}]
-set column_a_x 0.0
+switch $target(packet_buffer) {
+    west_edge {
+        # The packet buffer stands on the west edge. The west and east
+        # channels take their shares of the free width, and the lanes, the
+        # centre and the C row share the rest.
+        set free_width [expr {$core_width - $packet_width - 2 * $reference_width - $survivor_width}]
+        set column_a_x [expr {$packet_width + $target(strip,west) * $free_width}]
+    }
+    north_west_corner {
+        # Column A stands flush with the west edge. The east channel takes
+        # its share of the free width, and the lanes, the centre and the C
+        # row share the rest.
+        set free_width [expr {$core_width - 2 * $reference_width - $survivor_width}]
+        set column_a_x 0.0
+    }
+    default {
+        error "floorplan: no arrangement for a packet buffer at $target(packet_buffer)"
+    }
+}
 set column_b_x [expr {$core_width - $survivor_width - $target(strip,east) * $free_width - $reference_width}]
 set survivor_x [expr {$core_width - $survivor_width}]
 puts [format "floorplan: free width %.2f um, column A at %.2f, column B at %.2f, survivor at %.2f" \
@@ -180,7 +206,19 @@ puts [format "floorplan: free width %.2f um, column A at %.2f, column B at %.2f,
 set row_c_y [expr {$core_height - $reference_height}]
 set column_c0_x [expr {$core_width / 2 - $target(column_c_channel) / 2 - $reference_width}]
 set column_c1_x [expr {$core_width / 2 + $target(column_c_channel) / 2}]
-if {$column_c0_x < $column_a_x + $reference_width || $column_c1_x > $column_b_x + $reference_width} {
+# With the packet buffer on the west edge the C row spans the columns, its
+# ends within their outer edges; with the packet buffer in the north-west
+# corner C0 stands east of column A, since the packet buffer takes the room
+# above column A.
+switch $target(packet_buffer) {
+    west_edge {
+        set c_row_fits [expr {$column_c0_x >= $column_a_x && $column_c1_x + $reference_width <= $column_b_x + $reference_width}]
+    }
+    north_west_corner {
+        set c_row_fits [expr {$column_c0_x >= $column_a_x + $reference_width && $column_c1_x <= $column_b_x + $reference_width}]
+    }
+}
+if {!$c_row_fits} {
     error "floorplan: the C row does not fit between columns A and B"
 }
 
@@ -193,37 +231,55 @@ if {$column_y < 0} {
     error "floorplan: columns A and B do not fit below the C row"
 }
 
-# Put the packet buffer flush with the north edge above column A, the west
-# SRAM on the west edge and the east one with its back against C0, the two
-# keep-outs of their backs abutting
-set packet_y [expr {$core_height - $packet_height}]
-set packet_east_x [expr {$column_c0_x - 2 * $edge_halo - $packet_width}]
-if {$packet_east_x < $packet_width + 2 * [lindex $target(halo,packet) 0]} {
-    error "floorplan: the packet buffer does not fit west of C0"
-}
-if {$packet_y - $edge_halo < $column_y + $column_height + $edge_halo} {
-    error "floorplan: the packet buffer does not fit above column A"
+# Place the packet buffer
+# Each upper SRAM of a stack is placed on the one below it, and the roles
+# flush with the north edge are placed down from it.
+switch $target(packet_buffer) {
+    west_edge {
+        # Stack the packet buffer on the west edge, sharing the edge between
+        # the samples below it and the estimates above it
+        set sample_count [llength [get_ports smp_*]]
+        set estimate_count [llength [get_ports est_*]]
+        set packet_y [expr {($core_height - 2 * $packet_height) * $sample_count \
+            / double($sample_count + $estimate_count)}]
+        set location(packet_south) [list 0 $packet_y]
+        set stacked_on {packet_north packet_south A0 A1 B0 B1}
+        set flush_north {C0 C1}
+    }
+    north_west_corner {
+        # Put the packet buffer flush with the north edge above column A,
+        # the west SRAM on the west edge and the east one with its back
+        # against C0, the two keep-outs of their backs abutting
+        set packet_y [expr {$core_height - $packet_height}]
+        set packet_east_x [expr {$column_c0_x - 2 * $edge_halo - $packet_width}]
+        if {$packet_east_x < $packet_width + 2 * [lindex $target(halo,packet) 0]} {
+            error "floorplan: the packet buffer does not fit west of C0"
+        }
+        if {$packet_y - $edge_halo < $column_y + $column_height + $edge_halo} {
+            error "floorplan: the packet buffer does not fit above column A"
+        }
+        set location(packet_west) [list 0 $packet_y]
+        set location(packet_east) [list $packet_east_x $packet_y]
+        set stacked_on {A0 A1 B0 B1}
+        set flush_north {C0 C1 packet_west packet_east}
+    }
 }
 
 # Centre the survivor SRAM on the east edge
 set survivor_y [expr {($core_height - $survivor_height) / 2}]
 
-set location(packet_west) [list 0 $packet_y]
-set location(packet_east) [list $packet_east_x $packet_y]
 set location(A1) [list $column_a_x $column_y]
 set location(B1) [list $column_b_x $column_y]
 set location(C0) [list $column_c0_x $row_c_y]
 set location(C1) [list $column_c1_x $row_c_y]
 set location(survivor) [list $survivor_x $survivor_y]
-set stacked_on {A0 A1 B0 B1}
-set flush_north {C0 C1 packet_west packet_east}
 
 # Place the macros on the pin tracks
-# Start each upper SRAM of a column two M4 tracks above the one below it. One
+# Start each upper SRAM of a stack two M4 tracks above the one below it. One
 # track left stacked SRAMs 0.048 um apart, below the 0.072 um that M4
-# wide-metal spacing needs between their obstructions. The C row and the
-# packet buffer are placed down from the north edge, so that their tops stay
-# inside the core.
+# wide-metal spacing needs between their obstructions. The C row, and a
+# packet buffer in the north-west corner, are placed down from the north
+# edge, so that their tops stay inside the core.
 set def_orient {N R0 FN MY S R180 FS MX}
 foreach role $roles {
     if {[dict exists $stacked_on $role]} {
@@ -311,8 +367,6 @@ proc cut_rows_under {x0 y0 x1 y1} {
     }
 }
 
-set macro_kind {packet_west packet packet_east packet A0 reference A1 reference
-    B0 reference B1 reference C0 reference C1 reference survivor survivor}
 foreach role $roles {
     lassign $target(halo,[dict get $macro_kind $role]) pin_halo
     set pin [expr {round($pin_halo * $dbu)}]
@@ -367,22 +421,35 @@ proc port_names {pattern} {
     return [lsort -dictionary $names]
 }
 
-set column_a_high [expr {double([[$macro_inst(A0) getBBox] yMax]) / $dbu}]
-set packet_low [expr {double([[$macro_inst(packet_west) getBBox] yMin]) / $dbu}]
 set survivor_high [expr {double([[$macro_inst(survivor) getBBox] yMax]) / $dbu}]
 set core_centre [expr {($core_x0 + $core_x1) / 2}]
 
-# Put the samples and the estimates on the west edge between column A and
-# the packet buffer, where the sample writer's channel and the reference
-# builder meet: the estimates below, towards column A's write field and the
-# centre, the samples above, towards the sample writer
-set sample_count [llength [get_ports smp_*]]
-set estimate_count [llength [get_ports est_*]]
-set west_low [expr {$column_a_high + $margin}]
-set west_high [expr {$packet_low - $margin}]
-set west_split [expr {$west_low + ($west_high - $west_low) * $estimate_count / double($sample_count + $estimate_count)}]
-place_edge_pins [port_names est_*] west M4 $west_low $west_split
-place_edge_pins [port_names smp_*] west M4 $west_split $west_high
+switch $target(packet_buffer) {
+    west_edge {
+        # Put the samples on the west edge below the packet buffer and the
+        # estimates above it
+        set packet_low [expr {double([[$macro_inst(packet_south) getBBox] yMin]) / $dbu}]
+        set packet_high [expr {double([[$macro_inst(packet_north) getBBox] yMax]) / $dbu}]
+        place_edge_pins [port_names smp_*] west M4 $core_y0 [expr {$packet_low - $margin}]
+        place_edge_pins [port_names est_*] west M4 [expr {$packet_high + $margin}] $core_y1
+    }
+    north_west_corner {
+        # Put the samples and the estimates on the west edge between column A
+        # and the packet buffer, where the sample writer's channel and the
+        # reference builder meet: the estimates below, towards column A's
+        # write field and the centre, the samples above, towards the sample
+        # writer
+        set column_a_high [expr {double([[$macro_inst(A0) getBBox] yMax]) / $dbu}]
+        set packet_low [expr {double([[$macro_inst(packet_west) getBBox] yMin]) / $dbu}]
+        set sample_count [llength [get_ports smp_*]]
+        set estimate_count [llength [get_ports est_*]]
+        set west_low [expr {$column_a_high + $margin}]
+        set west_high [expr {$packet_low - $margin}]
+        set west_split [expr {$west_low + ($west_high - $west_low) * $estimate_count / double($sample_count + $estimate_count)}]
+        place_edge_pins [port_names est_*] west M4 $west_low $west_split
+        place_edge_pins [port_names smp_*] west M4 $west_split $west_high
+    }
+}
 place_edge_pins [port_names dec_*] east M4 [expr {$survivor_high + $margin}] $core_y1
 
 # Put the ring pins on the north edge above the ring node, in the north-east
@@ -391,83 +458,106 @@ set ring_low [expr {max($core_x0 + $column_b_x, double([[$macro_inst(C1) getBBox
 place_edge_pins {scan_in[7] scan_out[7]} north M5 $ring_low [expr {$ring_low + 2.0}]
 place_edge_pins [port_names ring_*] north M5 [expr {$ring_low + 2.0}] $core_x1
 
-# Find the stretches of the south edge clear of every macro keep-out that
-# comes within the clearance of the core's south edge, since a port under a
-# macro would have to be reached around it
-set south_clear [list [list $core_x0 $core_x1]]
-foreach role $roles {
-    lassign $target(halo,[dict get $macro_kind $role]) pin_halo
-    set box [$macro_inst($role) getBBox]
-    if {double([$box yMin]) / $dbu - $edge_halo > $core_y0 + $target(south_pin_clearance)} {
-        continue
-    }
-    set x0 [expr {double([$box xMin]) / $dbu}]
-    set x1 [expr {double([$box xMax]) / $dbu}]
-    if {$macro_orient($role) in {FN S}} {
-        set keep_out [list [expr {$x0 - $edge_halo}] [expr {$x1 + $pin_halo}]]
-    } else {
-        set keep_out [list [expr {$x0 - $pin_halo}] [expr {$x1 + $edge_halo}]]
-    }
-    lassign $keep_out k0 k1
-    set spans {}
-    foreach span $south_clear {
-        lassign $span s0 s1
-        if {$k1 <= $s0 || $k0 >= $s1} {
-            lappend spans $span
+# With the south scan ports under the stretches clear of the macros, find
+# those stretches and check that the middle of the edge is one of them
+if {$target(south_scan_pins) eq "clear"} {
+    # Find the stretches of the south edge clear of every macro keep-out that
+    # comes within the clearance of the core's south edge, since a port under a
+    # macro would have to be reached around it
+    set south_clear [list [list $core_x0 $core_x1]]
+    foreach role $roles {
+        lassign $target(halo,[dict get $macro_kind $role]) pin_halo
+        set box [$macro_inst($role) getBBox]
+        if {double([$box yMin]) / $dbu - $edge_halo > $core_y0 + $target(south_pin_clearance)} {
             continue
         }
-        if {$k0 > $s0} {
-            lappend spans [list $s0 $k0]
+        set x0 [expr {double([$box xMin]) / $dbu}]
+        set x1 [expr {double([$box xMax]) / $dbu}]
+        if {$macro_orient($role) in {FN S}} {
+            set keep_out [list [expr {$x0 - $edge_halo}] [expr {$x1 + $pin_halo}]]
+        } else {
+            set keep_out [list [expr {$x0 - $pin_halo}] [expr {$x1 + $edge_halo}]]
         }
-        if {$k1 < $s1} {
-            lappend spans [list $k1 $s1]
+        lassign $keep_out k0 k1
+        set spans {}
+        foreach span $south_clear {
+            lassign $span s0 s1
+            if {$k1 <= $s0 || $k0 >= $s1} {
+                lappend spans $span
+                continue
+            }
+            if {$k0 > $s0} {
+                lappend spans [list $s0 $k0]
+            }
+            if {$k1 < $s1} {
+                lappend spans [list $k1 $s1]
+            }
         }
+        set south_clear $spans
     }
-    set south_clear $spans
-}
-set south_length 0.0
-foreach span $south_clear {
-    lassign $span s0 s1
-    set south_length [expr {$south_length + $s1 - $s0}]
-}
-puts "floorplan: south edge clear of the macros at [lmap span $south_clear {format {%.2f to %.2f} {*}$span}] um"
-
-# Map a distance along the clear stretches to a position on the die
-proc south_position {distance} {
-    global south_clear
+    set south_length 0.0
     foreach span $south_clear {
         lassign $span s0 s1
-        if {$distance <= $s1 - $s0} {
-            return [expr {$s0 + $distance}]
-        }
-        set distance [expr {$distance - ($s1 - $s0)}]
+        set south_length [expr {$south_length + $s1 - $s0}]
     }
-    error "floorplan: no clear stretch of the south edge left"
+    puts "floorplan: south edge clear of the macros at [lmap span $south_clear {format {%.2f to %.2f} {*}$span}] um"
+
+    # Map a distance along the clear stretches to a position on the die
+    proc south_position {distance} {
+        global south_clear
+        foreach span $south_clear {
+            lassign $span s0 s1
+            if {$distance <= $s1 - $s0} {
+                return [expr {$s0 + $distance}]
+            }
+            set distance [expr {$distance - ($s1 - $s0)}]
+        }
+        error "floorplan: no clear stretch of the south edge left"
+    }
+
+    set clock_clear 0
+    foreach span $south_clear {
+        lassign $span s0 s1
+        if {$s0 <= $core_centre - 1.5 && $s1 >= $core_centre + 2.5} {
+            set clock_clear 1
+        }
+    }
+    if {!$clock_clear} {
+        error "floorplan: the middle of the south edge lies under a macro"
+    }
 }
 
 # Put clk at the middle of the south edge, with the reset and the test ports
 # beside it
-set clock_clear 0
-foreach span $south_clear {
-    lassign $span s0 s1
-    if {$s0 <= $core_centre - 1.5 && $s1 >= $core_centre + 2.5} {
-        set clock_clear 1
-    }
-}
-if {!$clock_clear} {
-    error "floorplan: the middle of the south edge lies under a macro"
-}
 place_edge_pins {rst_n clk test_mode} south M5 [expr {$core_centre - 1.5}] [expr {$core_centre + 1.5}]
 place_edge_pins {scan_en} south M5 [expr {$core_centre + 1.5}] [expr {$core_centre + 2.5}]
 
-# Cut the clear stretches into a seventh for each clk chain, in the order of
-# the chains' strips of flops from west to east, and put the chain's input a
-# quarter of the way into its seventh and its output three quarters
-set share [expr {$south_length / ($target(chains) - 1)}]
-for {set chain 0} {$chain < $target(chains) - 1} {incr chain} {
-    foreach port [list scan_in\[$chain\] scan_out\[$chain\]] quarter {0.25 0.75} {
-        set x [south_position [expr {($chain + $quarter) * $share}]]
-        place_edge_pins [list $port] south M5 [expr {$x - 0.5}] [expr {$x + 0.5}]
+switch $target(south_scan_pins) {
+    core {
+        # Put the ports of each clk chain under its seventh of the core, the input a
+        # quarter of the way in and the output three quarters
+        set strip_width [expr {$core_width / ($target(chains) - 1)}]
+        for {set chain 0} {$chain < $target(chains) - 1} {incr chain} {
+            set strip_x [expr {$core_x0 + $chain * $strip_width}]
+            set strip_middle [expr {$strip_x + $strip_width / 2}]
+            place_edge_pins [list scan_in\[$chain\]] south M5 $strip_x $strip_middle
+            place_edge_pins [list scan_out\[$chain\]] south M5 $strip_middle [expr {$strip_x + $strip_width}]
+        }
+    }
+    clear {
+        # Cut the clear stretches into a seventh for each clk chain, in the order of
+        # the chains' strips of flops from west to east, and put the chain's input a
+        # quarter of the way into its seventh and its output three quarters
+        set share [expr {$south_length / ($target(chains) - 1)}]
+        for {set chain 0} {$chain < $target(chains) - 1} {incr chain} {
+            foreach port [list scan_in\[$chain\] scan_out\[$chain\]] quarter {0.25 0.75} {
+                set x [south_position [expr {($chain + $quarter) * $share}]]
+                place_edge_pins [list $port] south M5 [expr {$x - 0.5}] [expr {$x + 0.5}]
+            }
+        }
+    }
+    default {
+        error "floorplan: no rule for south scan ports $target(south_scan_pins)"
     }
 }
 

@@ -2,7 +2,8 @@
 
 STACK := build/stack
 STACK_FILES := $(STACK)/asap7_tech_7m.lef $(STACK)/asap7_7m_rc.tcl $(STACK)/asap7_7m_layers.tcl
-FLOW_COMMON := flow/platform.tcl flow/targets.tcl $(STACK_FILES)
+OUTLINE_TARGETS := flow/outlines/$(OUTLINE).tcl
+FLOW_COMMON := flow/platform.tcl flow/targets.tcl $(OUTLINE_TARGETS) $(STACK_FILES)
 FLOW_SDC := $(wildcard constraints/*.sdc)
 PNR_TOOL = $(firstword $(PNR))
 LOGS := $(BUILD)/logs
@@ -36,6 +37,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.hash
 	BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
 		|| { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
 	@grep -E '^(floorplan|scan):' $(LOGS)/2_floorplan.log
+	@echo $(OUTLINE) > $(BUILD)/outline
 
 floorplan: $(BUILD)/2_floorplan.odb
 
@@ -73,9 +75,13 @@ $(BUILD)/4_place.odb $(BUILD)/4_place.def &: $(BUILD)/4_place.hash
 place: $(BUILD)/4_place.odb
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(BUILD)/4_place.odb
+# PLACED_LAYOUT names another placement, such as the other outline's, to
+# judge against this outline's targets.
+PLACED_LAYOUT ?= $(BUILD)/4_place.odb
+
+check-floorplan: $(PLACED_LAYOUT)
 	@mkdir -p $(LOGS)
-	LAYOUT=$(BUILD)/4_place.odb $(PNR) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	LAYOUT=$(PLACED_LAYOUT) $(PNR) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 		status=$$?; grep '^check_floorplan:' $(LOGS)/check_floorplan.log; exit $$status
 
 # Clock tree, routing, ECO and finish

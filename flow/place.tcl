@@ -43,12 +43,9 @@ if {[file exists $hook]} {
 set block [ord::get_db_block]
 
 # Global placement
-# Spread cells where the router's estimate is crowded, and keep the density
-# target at 0.55. The metric array's six read ports overflowed the global
-# routes in the centre when placed for timing alone at 0.65, and on the
-# smaller core of release 2.1 the array at 0.60 stood tall between the lane
-# groups and took more of M3 in its window than release 2.0 did.
-set place_density 0.55
+# Spread cells where the router's estimate is crowded, at the outline's
+# density target (its targets file gives the reasons).
+set place_density $target(place_density)
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Stitch the scan chains

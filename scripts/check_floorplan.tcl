@@ -69,7 +69,8 @@ judge outline [expr {$core_sites == $target(core_sites) && $core_rows == $target
 
 # Macro roles and orientations
 set def_orient {N R0 FN MY S R180 FS MX}
-set roles {packet_west packet_east A1 A0 B1 B0 C0 C1 survivor}
+set roles $target(roles)
+set packet_roles [lsearch -all -inline $roles packet_*]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -120,23 +121,46 @@ foreach role $roles {
 }
 
 # Macro positions
-lassign [list [$macro_box(packet_west) dx] [$macro_box(A0) dx] [$macro_box(A0) dy] [$macro_box(survivor) dx]] \
+lassign [list [$macro_box([lindex $packet_roles 0]) dx] [$macro_box(A0) dx] [$macro_box(A0) dy] [$macro_box(survivor) dx]] \
     packet_width reference_width reference_height survivor_width
-set free_width [expr {[$core dx] - 2 * $reference_width - $survivor_width}]
-set column_a_x [$core xMin]
-set column_b_x [expr {[$core xMax] - $survivor_width - $target(strip,east) * $free_width - $reference_width}]
 set core_centre [expr {([$core xMin] + [$core xMax]) / 2.0}]
 set channel [expr {$target(column_c_channel) * $dbu}]
 set tolerance [expr {round(0.5 * $dbu)}]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
-lassign $target(halo,reference) - edge_halo
-set edge_halo [expr {round($edge_halo * $dbu)}]
-set west $macro_box(packet_west)
-set east $macro_box(packet_east)
-judge packet_corner [expr {[$west xMin] == [$core xMin] && [$core yMax] - [$west yMax] >= 0 && [$core yMax] - [$west yMax] < $row_height
-        && [$east yMin] == [$west yMin] && abs([$macro_box(C0) xMin] - 2 * $edge_halo - [$east xMax]) <= $tolerance}] \
-    "packet buffer at ([microns [$west xMin]], [microns [$west yMin]]) and ([microns [$east xMin]], [microns [$east yMin]]), [microns [expr {[$core yMax] - [$west yMax]}]] um under the north edge, [microns [expr {[$macro_box(C0) xMin] - [$east xMax]}]] um west of C0"
+switch $target(packet_buffer) {
+    west_edge {
+        # The packet buffer stacked on the west edge, columns A and B with
+        # their channels' shares of the free width
+        set free_width [expr {[$core dx] - $packet_width - 2 * $reference_width - $survivor_width}]
+        set column_a_x [expr {[$core xMin] + $packet_width + $target(strip,west) * $free_width}]
+        set south $macro_box(packet_south)
+        set north $macro_box(packet_north)
+        judge west_flush [expr {[$south xMin] == [$core xMin] && [$north xMin] == [$core xMin]}] \
+            "packet buffer west edges at [microns [$south xMin]] and [microns [$north xMin]], core at [microns [$core xMin]]"
+        set packet_gap [expr {[$north yMin] - [$south yMax]}]
+        judge packet_stack [expr {$packet_gap >= 0 && $packet_gap <= $tolerance}] "packet buffers [microns $packet_gap] apart"
+    }
+    north_west_corner {
+        # The packet buffer in the north-west corner, its east SRAM's back
+        # against C0, and column A flush with the west edge
+        set free_width [expr {[$core dx] - 2 * $reference_width - $survivor_width}]
+        set column_a_x [$core xMin]
+        lassign $target(halo,reference) - edge_halo
+        set edge_halo [expr {round($edge_halo * $dbu)}]
+        set west $macro_box(packet_west)
+        set east $macro_box(packet_east)
+        judge packet_corner [expr {[$west xMin] == [$core xMin] && [$core yMax] - [$west yMax] >= 0 && [$core yMax] - [$west yMax] < $row_height
+                && [$east yMin] == [$west yMin] && abs([$macro_box(C0) xMin] - 2 * $edge_halo - [$east xMax]) <= $tolerance}] \
+            "packet buffer at ([microns [$west xMin]], [microns [$west yMin]]) and ([microns [$east xMin]], [microns [$east yMin]]), [microns [expr {[$core yMax] - [$west yMax]}]] um under the north edge, [microns [expr {[$macro_box(C0) xMin] - [$east xMax]}]] um west of C0"
+    }
+    default {
+        judge arrangement 0 "no rule for a packet buffer at $target(packet_buffer)"
+        set column_a_x [$core xMin]
+        set free_width [$core dx]
+    }
+}
+set column_b_x [expr {[$core xMax] - $survivor_width - $target(strip,east) * $free_width - $reference_width}]
 judge east_flush [expr {[$macro_box(survivor) xMax] == [$core xMax]
         && abs(([$macro_box(survivor) yMin] + [$macro_box(survivor) yMax]) / 2.0 - ([$core yMin] + [$core yMax]) / 2.0) <= $row_height}] \
     "survivor east edge at [microns [$macro_box(survivor) xMax]], core at [microns [$core xMax]], centred on the east edge"
@@ -162,11 +186,16 @@ foreach {column derived} [list A $column_a_x B $column_b_x] {
 }
 
 # Keep-outs
-set macro_kind {packet_west packet packet_east packet A0 reference A1 reference
-    B0 reference B1 reference C0 reference C1 reference survivor survivor}
 set keep_outs {}
 foreach role $roles {
-    lassign $target(halo,[dict get $macro_kind $role]) pin_halo edge_halo
+    if {$role in $packet_roles} {
+        set kind packet
+    } elseif {$role eq "survivor"} {
+        set kind survivor
+    } else {
+        set kind reference
+    }
+    lassign $target(halo,$kind) pin_halo edge_halo
     set pin [expr {round($pin_halo * $dbu)}]
     set edge [expr {round($edge_halo * $dbu)}]
     set b $macro_box($role)
@@ -208,9 +237,13 @@ proc port_edge {bterm} {
 }
 
 # Name the macro, if any, whose keep-out comes within the clearance of the
-# core's south edge above this x
+# core's south edge above this x, where the outline keeps its south ports
+# clear of the macros
 proc under_macro {x} {
     global macro_keep_out core target dbu
+    if {$target(south_scan_pins) ne "clear"} {
+        return ""
+    }
     foreach role [array names macro_keep_out] {
         lassign $macro_keep_out($role) x0 y0 x1 y1
         if {$x >= $x0 && $x <= $x1 && $y0 <= [$core yMin] + $target(south_pin_clearance) * $dbu} {
@@ -245,7 +278,12 @@ foreach bterm [$block getBTerms] {
     set x [expr {([$b xMin] + [$b xMax]) / 2}]
     if {$edge ne $wanted} {
         lappend misplaced "$name on the $edge edge, $wanted wanted"
-    } elseif {[name_matches $name {smp_* est_*}] && ($y < [$macro_box(A0) yMax] || $y > [$macro_box(packet_west) yMin])} {
+    } elseif {$target(packet_buffer) eq "west_edge" && [string match smp_* $name] && $y > [$macro_box(packet_south) yMin]} {
+        lappend misplaced "$name not below the packet buffer"
+    } elseif {$target(packet_buffer) eq "west_edge" && [string match est_* $name] && $y < [$macro_box(packet_north) yMax]} {
+        lappend misplaced "$name not above the packet buffer"
+    } elseif {$target(packet_buffer) eq "north_west_corner" && [name_matches $name {smp_* est_*}]
+            && ($y < [$macro_box(A0) yMax] || $y > [$macro_box(packet_west) yMin])} {
         lappend misplaced "$name not between column A and the packet buffer"
     } elseif {$edge eq "south" && [under_macro $x] ne ""} {
         lappend misplaced "$name under [under_macro $x]"

@@ -31,7 +31,7 @@ CHECKS := check-no-upper-metal check-vt-share check-utilization-floorplan check-
 	check-clock-tree report-tracks check-scan-shift check-control-x check-control-x-netlist \
 	check-sram-gates check-abstract
 
-.PHONY: checks check-clock-tree-cts damage-sram-gates report-power check-sram-duty report-route-use report-drop $(CHECKS)
+.PHONY: checks check-clock-tree-cts compare-build damage-sram-gates report-power check-sram-duty report-route-use report-drop $(CHECKS)
 
 # Run a layout session, show its own lines as they come and fail where it
 # ends without a verdict
@@ -111,6 +111,12 @@ check-abstract:
 # DAMAGE=enable_moved or unit_gate
 damage-sram-gates:
 	DAMAGE=$(DAMAGE) LAYOUT=$(CHECK_LAYOUT) $(PNR) tests/faults/damage_sram_gates.tcl
+
+# Compare this outline's build with another build of the same outline, byte
+# for byte but for the dates in the GDS headers: REFERENCE_BUILD=folder
+compare-build:
+	@test -n "$(REFERENCE_BUILD)" || { echo "compare_builds: FAIL REFERENCE_BUILD is not set"; exit 1; }
+	@python3 scripts/compare_builds.py $(BUILD) $(REFERENCE_BUILD)
 
 # Power at one corner (POWER_CORNER) with the activity of the level's
 # sign-off run, for the top's budget; after the sign-off run
