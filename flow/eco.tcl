@@ -129,8 +129,12 @@ foreach bterm $bare {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer -location [list $x $y] \
-        -buffer_name port_buffer -net_name port_net
+    # A port that takes no buffer, such as one on a net kept from repairs,
+    # is reported here and stops the stage below
+    if {[catch {insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer -location [list $x $y] \
+            -buffer_name port_buffer -net_name port_net} message]} {
+        puts "eco: no buffer went on [$bterm getName]: $message"
+    }
 }
 if {[llength [bare_ports]] > 0} {
     error "eco: ports still without a buffer: [lmap bterm [bare_ports] {$bterm getName}]"

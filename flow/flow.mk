@@ -149,6 +149,16 @@ $(BUILD)/7_eco.odb $(BUILD)/7_eco.def &: $(BUILD)/7_eco.hash
 
 eco: $(BUILD)/7_eco.odb
 
+# The ECO stage's script on the routed layout as it stands, without make's
+# checks of the stages before it, for the faults of the ECO stage
+.PHONY: eco-script
+eco-script:
+	@mkdir -p $(LOGS)
+	@echo "eco-script: $(LOGS)/7_eco_script.log"
+	@BUILD=$(BUILD) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) $(PNR) flow/eco.tcl \
+		> $(LOGS)/7_eco_script.log 2>&1; status=$$?; \
+		grep -E '^(eco:|Error)' $(LOGS)/7_eco_script.log; exit $$status
+
 # Fill, checks, GDS and picture
 FINISH_INPUTS = flow/finish.tcl flow/picture.tcl flow/klayout/def2gds.py \
 	$(FLOW_COMMON) $(FLOW_SDC) $(STACK)/asap7_7m.lyt $(STACK)/asap7_7m.lyp \

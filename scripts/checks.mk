@@ -31,7 +31,7 @@ CHECKS := check-no-upper-metal check-vt-share check-utilization-floorplan check-
 	check-clock-tree report-tracks check-scan-shift check-control-x check-control-x-netlist \
 	check-sram-gates check-abstract
 
-.PHONY: checks check-clock-tree-cts compare-build damage-sram-gates report-power check-sram-duty report-route-use report-drop $(CHECKS)
+.PHONY: checks check-clock-tree-cts compare-build damage-sram-gates damage-port-buffer report-power check-sram-duty report-route-use report-drop $(CHECKS)
 
 # Run a layout session, show its own lines as they come and fail where it
 # ends without a verdict
@@ -117,6 +117,11 @@ damage-sram-gates:
 compare-build:
 	@test -n "$(REFERENCE_BUILD)" || { echo "compare_builds: FAIL REFERENCE_BUILD is not set"; exit 1; }
 	@python3 scripts/compare_builds.py $(BUILD) $(REFERENCE_BUILD)
+
+# Leave a signal port of the routed layout bare, in place, with its net kept
+# from repairs, for the fault of the ECO stage's port-buffer guard
+damage-port-buffer:
+	LAYOUT=$(BUILD)/6_route.odb $(PNR) tests/faults/bare_port.tcl
 
 # Power at one corner (POWER_CORNER) with the activity of the level's
 # sign-off run, for the top's budget; after the sign-off run

@@ -147,3 +147,13 @@ build = "python3 tests/faults/abstract_hole.py $build/views/mlsd.lef"
 command = "make --no-print-directory OUTLINE=$outline BUILD=$build check-abstract"
 says = "M6 has a hole at"
 
+# The ECO stage's port-buffer guard, on a copy of the routed layout whose
+# rst_n meets its logic with no buffer between, on a net kept from repairs
+# so that no buffer can go on it: the stage's script, run on that layout,
+# must stop
+[[fault]]
+name = "eco_port_left_bare"
+needs = ["$build/6_route.odb"]
+build = "make --no-print-directory OUTLINE=$outline BUILD=$build damage-port-buffer"
+command = "make --no-print-directory OUTLINE=$outline BUILD=$build eco-script"
+says = "eco: ports still without a buffer: rst_n"
