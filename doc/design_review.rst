@@ -9,8 +9,11 @@ review of plan revision 2, which moved the design from eight to twelve lanes,
 a fourth (R19 and R20) from the review of plan revision 3, which made
 release 1.1, a fifth (R21 to R23) from the review of plan revision 4,
 which made release 1.2, a sixth (R24 to R28) from the review of plan
-revision 5, which made release 2.0, and a seventh (R29) from the review of
-plan revision 6, which signed release 2.0 off.
+revision 5, which made release 2.0, a seventh (R29) from the review of
+plan revision 6, which signed release 2.0 off, an eighth (R30 and R31) from
+the review of plan revision 7, which made release 2.1, and a ninth (R32 to
+R34) from the review of plan revision 8, which keeps both outlines in one
+flow for release 2.2.
 Each row names the test or run that covers it. Bench runs are named by their
 ``+test`` argument.
 
@@ -325,3 +328,31 @@ Revision 7: release 2.1, area recovery at 60% utilization
      - low
      - Both checks take 60%, the eleven rows of growth and the new outline and arrangement from the specification in the same change; the lock holds only release 2.0's die-area ceiling.
      - ``make check-floorplan`` in CI and ``check-utilization-floorplan`` among the own checks, both on release 2.1's layout; both seen failing on release 2.0's layout against the new targets (``runs/checks_seen_failing.rst``, run r28)
+
+Revision 8: release 2.2, the signed-off outline and the compact outline in one flow
+-----------------------------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R32
+     - The compact outline's sign-off always has its die-area goal open, so a target that passes only on SIGNOFF PASS always fails on it. A change to a shared stage that took the compact layout's hold at FF from +18.8 ps to a violation, while the standard layout kept +15.8 ps, would then give the same failed target as before, and candidate views from a failing layout would reach the top unseen.
+     - medium
+     - ``make signoff-compact`` runs the compact sign-off without the release bars and passes only on SIGNOFF OPEN with the die-area goal as its one failed item and the one row of ``mlsd_compact`` in ``signoff/pending`` (``scripts/signoff_verdict.py``); its last line says that the compact outline is not signed off. ``make signoff`` passes only on SIGNOFF PASS of ``mlsd``.
+     - the release run's compact verdict (run r30); the target seen failing on a copy whose pending list lacks the die-area row (run r30, ``runs/checks_seen_failing.rst``)
+   * - R33
+     - With both build folders the project passes 3 GB, and a fault copy then holds only the built files over 1 MB that the run reads or that the fault names in ``needs``. A fault that reruns a stage through make finds the earlier checkpoints missing and rebuilds from the floorplan in its copy, and a fault list written with ``build/mlsd`` paths would plant into the standard build while the compact one is judged.
+     - medium
+     - The faults stand once in ``signoff/mlsd.block.toml``, which both configurations include. Each make call passes the configuration's ``outline`` and ``build``, and each fault names in ``needs`` every checkpoint that make checks on the way to the stage it reruns. The new fault of the ECO stage runs the stage's script directly on its checkpoint (``make eco-script``).
+     - ``--only faults`` of both configurations with both build folders in a 7.5 GB project, 11 of 11 each (run r30)
+   * - R34
+     - At release 2.1's commit the one configuration was ``mlsd``, so ``runs/signoff.csv`` held release 2.1's figures under ``mlsd``. The standard outline's 36,934 um2 and 1.20% lie 15% from 2.1's 32,088 um2 and 1.04%, against the record check's 2%, so ``record`` and ``make signoff`` fail, and the compact configuration finds no rows under its name.
+     - low
+     - In the same change, release 2.1's rows (run r28) move under ``mlsd_compact`` and release 2.0's rows return under ``mlsd``.
+     - ``record`` passing in both configurations in the release run (run r30)

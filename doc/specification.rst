@@ -846,14 +846,120 @@ release 2.1         3,876 by 554 (60% and     209.304 x 149.580      211.464 x 1
 
 Release 2.1's die is 13.1% smaller than release 2.0's, and 4.0% larger than
 the goal of 30,850 um2 that the outline at 60% would have met; the goal stays
-open (``signoff/pending``). The outline is frozen with
-``target(growth_rows)``, ``target(core_sites)`` and ``target(core_rows)`` in
-``flow/targets.tcl``; the floorplan and utilization checks derive it again
-from the synthesis at 60% and the eleven rows, and fail on any other outline.
-The synthesized cells and macros take 57.6% of this core.
+open (``signoff/pending``, under ``mlsd_compact``).
 
-Arrangement
-~~~~~~~~~~~
+Since release 2.2 the flow builds both outlines. The **standard outline**,
+release 2.0's, is the signed-off block; the **compact outline**, release
+2.1's, is a candidate that is not signed off. ``OUTLINE`` selects one
+(standard unless given), and each has its targets file: core, arrangement,
+macro roles and orientations, pin edges and clearances and placement density
+stand in ``flow/outlines/standard.tcl`` and ``flow/outlines/compact.tcl``,
+and every other script is shared. Each outline is frozen there with
+``target(growth_rows)``, ``target(core_sites)`` and ``target(core_rows)``
+(no growth for the standard outline, eleven rows for the compact one). The
+floorplan and utilization checks derive the selected outline again from the
+synthesis at its utilization and growth, and fail on the other (run r30).
+The synthesized cells and macros take 49.95% of the standard core and 57.6%
+of the compact one.
+
+Arrangement of the standard outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The standard outline, release 2.0's and the signed-off block, keeps the
+arrangement of releases 1.0 to 2.0 (``flow/outlines/standard.tcl``).
+
+The data flow runs from west to east, and the floorplan follows it:
+
+============== ===================================================================
+region         contents
+============== ===================================================================
+west edge      packet buffer SRAMs, stacked, pins facing east
+west strip     sample writer and buffer control, reference builder in the north
+column A       A1 below A0, read fields meeting in the column's middle, pins facing east
+lanes 0 to 3   east of column A, with column A's read select
+centre         add-compare-select units and the metric array, where the three metric buses meet
+C row          C0 and C1 side by side along the north edge, pins facing each other across a channel that holds lanes 8 to 11
+lanes 4 to 7   west of column B, with column B's read select
+column B       B1 below B0, mirrored from column A, pins facing west
+east channel   survivor write register, traceback, reversal buffer and decision port, with the ring node and register file in the north-east
+east edge      survivor SRAM, pins facing west
+============== ===================================================================
+
+The reasons are these. Each column's 256-bit read bus runs straight into its
+lanes, and the three 48-bit metric buses of the lane groups meet at the metric
+array in the centre, which ``clk`` reaches from the south. Column C lies as a
+row along the north edge, so that lanes 8 to 11 sit north of the centre as
+lanes 0 to 3 and 4 to 7 sit west and east of it, and columns A and B are
+lowered below the C row. The two SRAMs of the C row face each other, so that
+both read buses end in the one channel. The reference builder in the
+north-west reaches all three columns. The ring node and register file sit in
+the north-east corner east of the C row, below the ring pins, and the
+survivor SRAM sits on the east edge next to the traceback.
+
+Every macro keeps an orientation that puts its pins on a vertical edge. The
+read field (``rd_out``) of ``fakeram7_64x256`` is at the south end of its pin
+edge in the LEF, so A0 (FN) and B0 (N) keep it low and A1 (S) and B1 (FS) turn
+it up, and the read fields of each column meet in its middle. C0 (FN) and C1
+(N) keep theirs low, next to the centre. Each ``fakeram7_64x256`` has its 521
+signal pins on M4 at a pitch of 48 nm in four groups along its 46.8 um edge,
+so it needs a 5 um keep-out in front of its pin field, cut out of the rows and
+blocked for placement. The other SRAMs keep 2 um. Stacked SRAMs stand two M4
+tracks apart.
+
+The floorplan script derives the positions from the core size and the
+macros' LEF sizes: columns A and B sit 13% of the free width in from the
+packet buffer and the survivor SRAM, the C row is flush with the north edge
+with a 30 um channel (20 um for cells between the keep-outs) centred on the
+core, and columns A and B hang 5 um below it, rounded to whole rows. On the
+outline of release 2.0 the macros are placed as follows (die coordinates in
+um from the south-west corner, run r24).
+
+============= ====== ================== ==================
+SRAM          orient x                  y
+============= ====== ================== ==================
+packet, south FN     1.080 to 17.800    30.816 to 72.816
+packet, north FN     1.080 to 17.800    72.912 to 114.912
+A1            S      34.020 to 67.270   16.200 to 63.000
+A0            FN     34.020 to 67.270   63.120 to 109.920
+C0            FN     65.178 to 98.428   114.768 to 161.568
+C1            N      128.412 to 161.662 114.768 to 161.568
+B1            FS     159.570 to 192.820 16.200 to 63.000
+B0            N      159.570 to 192.820 63.120 to 109.920
+survivor      N      209.054 to 225.774 39.456 to 123.456
+============= ====== ================== ==================
+
+In releases 1.0 to 1.2 the north-east corner above the survivor SRAM, the
+south-east corner below it and the south-west corner below the packet buffer
+held almost no cells, and the logic piled into the centre and the south band
+between columns A and B. Release 2.0 tried placement regions that pull the
+units tied to the east side (the survivor's write register, the traceback
+and the decision port into the band east of column B, the ring node and
+register file into the north-east corner) out of the way of the centre. Only
+their named registers join a region, since synthesis gives the logic between
+them made-up names, so the registers moved east without their logic. The
+worst slack at placement fell from -0.7 to -13.3 ps, global routing at
+placement left 12 edges over the adjusted capacity against 1, more than
+the routing stage allows, while the guides in the array's window fell by 9
+to 11 points of use on M2 to M4 only because the window moved west (run
+r23). No unit's data
+flow reaches the empty corners: the pins and the SRAM pin fields that the
+east units serve already lie in the east band, where the placer put them.
+The regions were therefore dropped, and the smaller core takes up the space
+that the pruned selects freed in the centre.
+
+The sample pins sit on the west edge below the packet buffer and the estimate
+pins above it, near the builder. The decision pins sit on the east edge above
+the survivor SRAM. The ring pins are on the north edge above the ring node,
+and the scan pins of chain 7 beside them, near its flip-flops. ``clk``,
+``rst_n`` and the other test pins are on the south edge, ``clk`` at its
+middle, and the scan pins of chains 0 to 6 each under their own seventh of
+the edge.
+
+Arrangement of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact outline, release 2.1's and a candidate, rearranges the macros to
+win width for the centre (``flow/outlines/compact.tcl``).
 
 The data flow runs from west to east, and the floorplan follows it:
 
@@ -903,15 +1009,9 @@ without a marker and meets timing so, but this read field is the tightest
 spot of the layout, and it is what keeps the outline from 60% (section
 "Metric array's window").
 
-Every macro keeps an orientation that puts its pins on a vertical edge. The
-read field (``rd_out``) of ``fakeram7_64x256`` is at the south end of its pin
-edge in the LEF, so A0 (FN) and B0 (N) keep it low and A1 (S) and B1 (FS) turn
-it up, and the read fields of each column meet in its middle. C0 (FN) and C1
-(N) keep theirs low, next to the centre. Each ``fakeram7_64x256`` has its 521
-signal pins on M4 at a pitch of 48 nm in four groups along its 46.8 um edge,
-so it needs a 5 um keep-out in front of its pin field, cut out of the rows and
-blocked for placement. The other SRAMs keep 2 um. Stacked SRAMs stand two M4
-tracks apart.
+The reference SRAMs keep the orientations, keep-outs and stacking of the
+standard outline; the east packet-buffer SRAM turns to N, so that its pins
+face the west one's.
 
 The floorplan script derives the positions from the core size and the
 macros' LEF sizes: column A flush with the west edge, column B 13% of the

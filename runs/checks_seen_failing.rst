@@ -117,6 +117,27 @@ were copies under ``build/`` and are not kept.
    * - ``unit_map.py`` (a picture)
      - a DEF with no component
      - ``unit_map: FAIL no placed component in /tmp/empty.def``, exit 1
+   * - ``check_floorplan`` on the compact outline's targets (release 2.2)
+     - the standard outline's placed layout (``OUTLINE=compact PLACED_LAYOUT=build/mlsd/4_place.odb``)
+     - ``FAIL outline: core 224.694 x 160.650 um (4161 sites by 595 rows, 3876 by 554 wanted)``, and FAIL for the utilization band, an orientation, the packet buffer's corner, columns A and B and 70 west pins; ``28 passed, 7 failed``, exit 1 (run r30)
+   * - ``check_floorplan`` on the standard outline's targets (release 2.2)
+     - the compact outline's placed layout (``OUTLINE=standard PLACED_LAYOUT=build/mlsd_compact/4_place.odb``)
+     - ``FAIL outline: core 209.304 x 149.580 um (3876 sites by 554 rows, 4161 by 595 wanted)``, and FAIL for an orientation, ``west_flush``, ``packet_stack: packet buffers -42.000 apart``, columns A and B and 43 west pins ``not above the packet buffer``; ``29 passed, 7 failed``, exit 1 (run r30)
+   * - ``check_utilization`` at the floorplan stage, compact targets (release 2.2)
+     - the standard outline's floorplan database
+     - ``FAIL core of 4161 sites by 595 rows; at 60%, 3799 by 543, grown by 11 rows of 7 sites each, give 3876 by 554; synthesized utilization 49.95%``, exit 1 (run r30)
+   * - ``check_utilization`` at the floorplan stage, standard targets (release 2.2)
+     - the compact outline's floorplan database
+     - ``FAIL core of 3876 sites by 554 rows; at 50%, 4161 by 595, grown by 0 rows of 7 sites each, give 4161 by 595; synthesized utilization 57.59%``, exit 1 (run r30)
+   * - ``compare_builds.py`` (``make compare-build``)
+     - the compact build against the standard build
+     - ``compare_builds: FAIL 26 of 27 files differ between build/mlsd_compact and build/mlsd`` (only the synthesized netlist is the same), exit 1 (run r30)
+   * - ECO stage's port-buffer guard, its stop (sign-off fault ``eco_port_left_bare``)
+     - a copy of the routed layout of each outline whose ``rst_n`` meets its logic with no buffer, on a net kept from repairs (``tests/faults/bare_port.tcl``)
+     - ``eco: no buffer went on rst_n``, then ``eco: ports still without a buffer: rst_n``, exit 2 from make; caught in both configurations (run r30)
+   * - ``make signoff-compact`` and its verdict reader ``scripts/signoff_verdict.py`` (review case R32)
+     - a clone of the release 2.2 tree whose ``signoff/pending`` lacks the die-area row of ``mlsd_compact``, built and signed off from empty (19 min 34 s)
+     - own checks, equivalence, SRAM duty and power passed; the run ended ``SIGNOFF FAIL mlsd_compact (not signed off): 30 passed; failed: goals``, and the reader ``signoff_verdict: FAIL the run ended 'SIGNOFF FAIL mlsd_compact ...', SIGNOFF OPEN wanted``; the target ended ``signoff: FAIL in sign-off (compact outline, mlsd_compact)``, exit 2 (run r30)
 
 Every make target of the own checks also failed, with a FAIL line, on a
 missing layout (``BUILD`` pointing at an empty folder), on a session that
