@@ -402,6 +402,21 @@ record of each run is in the file that the last column names.
      - 47,707
      - 7,129
      - ``r29_release_2_1_candidate.rst``
+   * - r30
+     - 8e3641b
+     - release 2.2: both outlines from one flow, each byte for byte its
+       release; clean checkout, ``make signoff SIGNOFF_ARGS=--release``
+       (SIGNOFF PASS on ``mlsd``) and ``make signoff-compact`` (SIGNOFF OPEN
+       on the die-area goal alone), faults 11 of 11 in each with both build
+       folders, CI 10 passed
+     - 0 (+52.7 worst; compact +47.0)
+     - 0
+     - +15.8 (compact +18.8)
+     - 0
+     - 0
+     - 47,306 (compact 47,707)
+     - 7,137 (compact 7,129)
+     - ``r30_release_2_2.rst``
 
 ``checks_seen_failing.rst`` records how each of the project's own checks was
 seen to fail on a bad input.
