@@ -136,7 +136,7 @@ were copies under ``build/`` and are not kept.
      - a copy of the routed layout of each outline whose ``rst_n`` meets its logic with no buffer, on a net kept from repairs (``tests/faults/bare_port.tcl``)
      - ``eco: no buffer went on rst_n``, then ``eco: ports still without a buffer: rst_n``, exit 2 from make; caught in both configurations (run r30)
    * - ``make signoff-compact`` and its verdict reader ``scripts/signoff_verdict.py`` (review case R32)
-     - a clone of the release 2.2 tree whose ``signoff/pending`` lacks the die-area row of ``mlsd_compact``, built and signed off from empty (19 min 34 s)
+     - a clean clone of 88d9e55 whose ``signoff/pending`` lacks the die-area row of ``mlsd_compact``, built and signed off from empty (19 min 34 s)
      - own checks, equivalence, SRAM duty and power passed; the run ended ``SIGNOFF FAIL mlsd_compact (not signed off): 30 passed; failed: goals``, and the reader ``signoff_verdict: FAIL the run ended 'SIGNOFF FAIL mlsd_compact ...', SIGNOFF OPEN wanted``; the target ended ``signoff: FAIL in sign-off (compact outline, mlsd_compact)``, exit 2 (run r30)
 
 Every make target of the own checks also failed, with a FAIL line, on a
