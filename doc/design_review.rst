@@ -201,7 +201,7 @@ failing case there.
    * - R19
      - The drop limit had no stated corner, and sign-off took the typical corner. Every other target stands at SS, 0.63 V, 100 C. Release 1.0's 16.3 mV is 2.33% of 0.70 V but 2.59% of 0.63 V, and with the power taken at SS, where the SRAMs' fixed milliwatts draw 11% more current, sign-off's drop check on that layout gives 2.85% on VDD and 2.79% on VSS. Bands away from the packet buffer reach about 2.7% at SS, so a denser grid over the packet buffer alone cannot meet 2.5%.
      - high
-     - The limits take the power and the drop at SS. The M7 width is derived again for the SS basis (specification, section "Power grid"): a quarter of M7 per rail still meets M7's share for an even load, and 0.544 um is the widest strap that M7 allows at the fixed pitch, so the straps and supply pins stay. The drop came from the SRAMs' current at mid-height, so the M5 straps, which share the vertical current and feed the SRAM pins, are twice as dense, the M6 straps are as wide as M6 allows. A grid of its own over the packet buffer, at twice that density, was tried and dropped, because it cut the core's M6 straps at the SRAM edges (run r17). Limit 2.5% per rail at SS, aim 2.25%.
+     - The limits take the power and the drop at SS. The M7 width is derived again for the SS basis (specification, section "Power grid"): a quarter of M7 per rail still meets M7's share for an even load, and 0.544 um is the widest strap that M7 allows at the fixed pitch, so the straps and supply pins stay. The drop came from the SRAMs' current at mid-height, so the M5 straps, which share the vertical current and feed the SRAM pins, are twice as dense, the M6 straps are as wide as M6 allows. A grid of its own over the packet buffer, at twice that density, was tried and dropped, because it cut the core's M6 straps at the SRAM edges (run r17). The block's share of the 2.5% per rail at SS is 1.5%, and the grid aims at 1.35%.
      - sign-off ``ir`` at SS (run r16: 2.85% and 2.79% on release 1.0; runs r18 and r19: 1.98% and 1.90%); drop by band before and after and routed track use per layer in the records of r16 and r18
    * - R20
      - A balanced SRAM branch tapped "above the leaves" near its registers can land inside a gated subtree. Tapped above the lanes' read-register leaves, reference SRAM A0 gets no edge while the builder writes table 0 with the lanes idle, so the rows written into it are lost. Tapped behind the builder's gate, the active bank is not read for the 9,216 cycles of each 1,024-bit packet in which the builder is idle. CI's equivalence runs before the tree exists, so neither case shows before sign-off.

@@ -173,10 +173,14 @@ at SS is 1.20% on VDD (7.58 mV) and 1.20% on VSS (7.59 mV) in run r24,
 against 1.25% and 1.19% for release 1.2, worst in the centre west of the
 array, near (84, 76) um. The SRAMs' share rests on the kit's SRAM model,
 which charges clock energy at every clock edge; a compiled SRAM whose
-internal clock already follows its enable would save less. The
-specification's 2.5% is judged at the block's pins, and your grid's drop up
-to the strap ends adds to it, so the chip's budget for a cell in the block is
-your drop at the block edges plus these figures.
+internal clock already follows its enable would save less.
+
+A cell may see at most 2.5% of ``VDD`` per rail at SS, and the drops of your
+grid and the block's add. The block's share is 1.5%, judged at its own pins
+with an ideal supply. Your grid keeps the other 1.0%: from its feed to the
+block's strap ends, the drop at SS must stay within 1.0% per rail (6.3 mV) at
+every strap end of every copy of the block, with each copy drawing the
+figures above.
 
 Clocks
 ------
@@ -316,8 +320,8 @@ What the block level does not check
   and their timing and power come from typical-only models, derated by 10%
   for timing, so every figure that depends on them is an estimate.
 - The kit has no antenna rules, so no antenna check is made.
-- The drop is judged with the block's own pins as the feed. Your grid's drop
-  up to the block edges adds to the block's, so keep it within what the
-  specification leaves to the top.
+- The drop is judged with the block's own pins as the feed, against the
+  block's share of 1.5%. Your grid's drop from its feed to the block's strap
+  ends adds to it and must stay within the other 1.0% per rail at SS.
 - Flat timing across the block boundary is left to the top, which times the
   block by its Liberty files.

@@ -1204,75 +1204,63 @@ its pitch and ``R_sheet`` the sheet resistance of M7. The drop grows with
 of M7. Sign-off's drop check feeds each net at its pins, so with the pins at
 the strap ends it judges exactly this feed.
 
-The limit is 2.5% of ``VDD`` per rail at SS, 0.63 V, 100 C, where every
-other target stands, of which 2.0% is kept for M7 and 0.5% for the layers
-below. The grid aims at 2.25%, which keeps a tenth of the limit as margin.
-The SRAMs' power is fixed in milliwatts (their Liberty power and 2 mW for
-each reference SRAM and 1 mW for each other one), so at 0.63 V they draw 11%
-more current than at 0.70 V.
+The requirements allow a static drop of 2.5% of ``VDD`` per rail at SS
+(0.63 V, 100 C), where every other target stands, for every cell of the die.
+The die carries eight copies of the block and feeds them through the top's
+M7 straps, so the drops of the two levels add. The block's share is 1.5%,
+judged with an ideal supply at its own strap-end pins, and the top's grid
+keeps the other 1.0% from its feed to the block's strap ends. The grid aims
+at 1.35%, a tenth of the share below it. Of the share, 1.0% is kept for the
+run along the straps to mid-height and 0.5% for the layers below, which carry
+the current of the SRAMs and the rows sideways to the straps. The SRAMs'
+power is fixed in milliwatts (their Liberty power and 2 mW for each reference
+SRAM and 1 mW for each other one), so at 0.63 V they draw 11% more current
+than at 0.70 V.
 
-The M7 width per rail follows from the formula at the workload's power at SS
-with ``V`` at 2.0% of 0.63 V. Release 1.0's layout draws 49.2 mW at SS (run
-r16), 36.6 mW of it in the SRAMs, so ``I`` = 0.0780 A on a core of
-163.35 um by 228.474 um with straps 165.51 um long, and with ``R_sheet`` =
-0.401 ohm a square (M7 in sign-off's drop check)::
+The strap width follows from the formula with ``V`` at 1.0% of 0.63 V. The
+workload draws 34.66 mW at SS (run r24), so ``I`` = 0.0550 A on a core
+224.694 um wide with straps 162.81 um long, and with ``R_sheet`` = 0.401 ohm
+a square (M7 in sign-off's drop check)::
 
-    f = 0.0780 x 0.401 x 165.51 / (8 x 228.474 x 0.0126) = 0.225
+    f = 0.0550 x 0.401 x 162.81 / (8 x 224.694 x 0.0063) = 0.317
 
-A quarter of the M7 width per rail still covers it, with 11.3 mV (1.80%) at
-mid-height for an even load. The strap widths of M7 are steps of 0.128 um up
-to 0.544 um, and the top continues the straps at the same pitch and offset,
-so each rail keeps one strap of 0.544 um every 2.176 um, VSS and VDD 0.544
-um apart, and the two rails take 52% of the M7 tracks. The supply pins are
-unchanged.
+M7 gives at most a quarter of its width to each rail: one strap of 0.544 um
+every 2.176 um for each rail, the widest that M7 allows at this pitch, VSS
+and VDD 0.544 um apart, which takes 52% of the M7 tracks. The top continues
+the straps at the same pitch and offset. M7 alone would drop 8.0 mV (1.27%)
+at mid-height for an even load. The M5 straps (0.216 um every 2.7 um for each
+rail) run in parallel with M7 at 0.28 of its conductance (8% of the width at
+0.463 ohm a square against 25% at 0.401), so together they act as ``f`` =
+0.32 and drop 6.3 mV (0.99%), within the 1.0% kept for the straps. M7 is
+full, so a higher power or a taller block would need more of M5.
 
-The load is not even, though. The SRAMs draw three quarters of the power,
-and the packet buffer, columns A and B and the survivor SRAM all sit at
-mid-height, where the end feed drops most. The two packet-buffer SRAMs draw
-10.8 mA in 1,400 um2 on the west edge, where current can come in from the
-east only. On release 1.0's grid (M5 straps of 0.216 um every 5.4 um and M6
-straps of 0.288 um every 10.8 um for each rail) the drop at SS reached
-18.0 mV (2.85%) at the packet buffer's pins, 14.1 mV at reference SRAM A0
-and 13.2 mV in the cells beside the packet buffer (run r16). The layers
-below M7 are therefore made stronger everywhere:
+The compact outline's core is 209.304 um wide with straps 151.74 um long.
+``H / W`` is the same to within 0.1% at 1.4:1, so the same power needs the
+same share (``f`` = 0.317) and drops the same, on 96 straps a rail against
+103.
 
-- M5 straps of 0.216 um every 2.7 um for each rail. They run in parallel
-  with M7, with about 0.28 of its conductance (8% of the width at 0.463 ohm
-  a square against 25% at 0.401), and feed the SRAMs' M4 supply pins at
-  twice the former number of points.
+The load is not even. The SRAMs draw 22.6 of the 34.7 mW, and the packet
+buffer, columns A and B and the survivor SRAM sit at mid-height, where the
+end feed drops most. On the lighter grid of release 1.0 (M5 straps of
+0.216 um every 5.4 um and M6 straps of 0.288 um every 10.8 um for each rail)
+the drop reached 2.85% at the packet buffer's supply pins, at 49.2 mW
+(run r16). The layers below M7 are therefore made stronger everywhere:
+
+- M5 straps of 0.216 um every 2.7 um for each rail. Besides their share of
+  the run along the straps, they feed the SRAMs' M4 supply pins at twice the
+  former number of points.
 - M6 straps of 0.544 um, the widest that M6 allows, every 5.4 um for each
   rail. They spread the current of the SRAMs sideways to more M7 straps.
 
 A grid of its own over the packet buffer, with M5 and M6 at twice that
 density, was tried and dropped (run r17), because it cut the core straps at
-the SRAM edges.
+the SRAM edges. The M6 straps take 23.6% of the M6 tracks on both outlines
+(run r31, power-grid stage).
 
-Release 1.1 (run r18) draws 49.4 mW in the workload at SS, 36.7 mW of it in
-the SRAMs. Sign-off's drop check gives 12.5 mV (1.98%) on VDD and 12.0 mV
-(1.90%) on VSS, within the aim. The worst point is still the supply pin of
-the bank 1 packet-buffer SRAM at mid-height on the west edge, but the drop
-now falls off evenly from there: by bands of 16.5 um from the south edge
-the worst drop on VDD is 5.7, 9.6, 10.0, 11.9, 11.5, 12.5, 10.7, 10.6, 7.0
-and 3.5 mV, against 7.7, 12.9, 12.2, 17.0, 12.6, 18.0, 12.0, 14.9, 8.9 and
-4.3 mV on release 1.0's grid. The M5 and M6 straps take 18.8% and 22.8% of
-their layers' tracks, against 11.8% and 12.4% for signals.
-
-Release 2.1's core is 209.304 um wide, and its straps are 151.74 um long.
-At release 2.0's 34.66 mW at SS (run r24), ``I`` = 0.0550 A, and::
-
-    f = 0.0550 x 0.401 x 151.74 / (8 x 209.304 x 0.0126) = 0.159
-
-as on release 2.0's outline (162.81 um straps on a core 224.694 um wide),
-since ``H / W`` is the same to within 0.1% at 1.4:1. The end-fed drop for
-an even load is the same on both, 8.0 mV (1.27%) at a quarter of the M7
-width per rail, and the straps keep that quarter: 0.544 um every 2.176 um
-for each rail, the widest that M7 allows, at the same pitch and offset, on
-96 straps a rail against 103. Under the same load the drop of each strap
-stays, while the centre's logic sits on fewer straps. ``make report-drop``
-solves the grid at SS from the M7 strap ends with the timer's power at an
-input activity of 0.1, to compare layouts before routing: release 2.0's
-placed layout drops 1.67% on VDD and 1.67% on VSS, release 2.1's 1.39% and
-1.31% (run r28). Sign-off's drop in the workload is in run r28.
+``make report-drop`` solves the grid at SS from the M7 strap ends with the
+timer's power at an input activity of 0.1, to compare layouts before
+routing. Sign-off's drop in the workload, against the share, is in the
+README's table of targets.
 
 References
 ----------

@@ -74,8 +74,11 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The block's share of the 2.5% per rail that a cell may see: the drop of
+# the top's grid up to the block's M7 strap ends adds to it and keeps the
+# other 1.0%
 [limits]
-ir_drop_pct = 2.5
+ir_drop_pct = 1.5
 
 # M8 and M9 are removed across the die
 [routing]

@@ -13,16 +13,16 @@ synth = "$build/1_synth.v"
 def = "$build/8_final.def"
 gds = "$build/8_final.gds"
 
-# Targets of release 2.0: the power at SS in the workload, no more than
-# release 1.2's, and the aims of release 1.1 for the static drop and the
-# clock tree
+# Targets: the power at SS in the workload, no more than release 1.2's, the
+# grid's aim of a tenth below the block's share of the static drop, and the
+# aims of release 1.1 for the clock tree
 [[goal]]
 figure = "power_mw"
 max = 35.21
 
 [[goal]]
 figure = "ir_drop_pct"
-max = 2.25
+max = 1.35
 
 [[goal]]
 figure = "clock_skew_ns"

@@ -14,10 +14,10 @@ def = "$build/8_final.def"
 gds = "$build/8_final.gds"
 
 # Targets of release 2.1: the die of its outline at 60% utilization, which
-# the locked goal of 2.0's outline bounds from above, and the power at SS in
-# the workload no higher than release 2.0's, with the aims of release 1.1 for
-# the static drop and the clock tree. The die-area goal is open, in
-# signoff/pending.
+# the locked goal of 2.0's outline bounds from above, the power at SS in the
+# workload no higher than release 2.0's, the grid's aim of a tenth below the
+# block's share of the static drop, and the aims of release 1.1 for the clock
+# tree. The die-area goal is open, in signoff/pending.
 [[goal]]
 figure = "die_area_um2"
 max = 30850
@@ -28,7 +28,7 @@ max = 34.66
 
 [[goal]]
 figure = "ir_drop_pct"
-max = 2.25
+max = 1.35
 
 [[goal]]
 figure = "clock_skew_ns"
