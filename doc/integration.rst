@@ -237,8 +237,12 @@ short:
   packets for 512 bits).
 - An estimate is six beats with ``est_last`` on the sixth.
 - The decoder sends one bit per 22 cycles at full rate (38.2 Mbit/s at
-  840 MHz), eight bits to a beat, and absorbs a ``dec_ready`` hold-off of
-  9,174 cycles at the full input rate without loss.
+  840 MHz), eight bits to a beat. At the full input rate it absorbs
+  ``dec_ready`` stalls of 9,174 cycles in all without loss, until the source
+  leaves a gap that drains their backlog.
+- No more than 417 words of a packet may run ahead of one word every 22
+  cycles, and each estimate must be offered no later than its packet's first
+  word.
 
 Test
 ----

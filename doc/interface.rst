@@ -53,19 +53,30 @@ first sample ``s0`` is taken at the middle of the bit period and the second
 cycle in which ``smp_valid`` is high. There is no back-pressure.
 
 A packet starts with a word that has ``smp_sop`` high and ends with a word that
-has ``smp_eop`` high. One word may carry both, which gives a packet of one bit.
-The source must keep to these rules:
+has ``smp_eop`` high. One word may carry both, so a packet may have any length
+from one bit. The source must keep to these rules:
 
 - at most one word in any 8 consecutive cycles (one converter clock);
 - an L-bit packet together with the gap before the next packet must average
   at least ``max(22, 13,344 / L)`` cycles a word, that is, the first words of
   two consecutive packets must be at least ``max(22 L, 13,344)`` cycles apart;
-- an estimate for every packet, in the same order as the packets.
+- word ``n`` of a packet (from 0) no earlier than ``22 (n - 417)`` cycles
+  after its first word, so that no more than 417 words run ahead of one word
+  every 22 cycles;
+- an estimate for every packet, in the same order as the packets, offered no
+  later than the packet's first word.
+
+An estimate that comes later holds decoding back as ``dec_ready`` does, and
+the packet's words wait in the buffer meanwhile.
 
 The 22 is the decoder's bit period and 13,344 the period of the reference
-tables in back-to-back traffic (see "Decoding rate" below). With ``LANES`` = 8
-the bit period is 32 cycles, and 32 takes the place of 22 in the rule. The
-table gives the fastest regular spacing for some packet lengths, in whole
+tables in back-to-back traffic (see "Decoding rate" below). The burst bound
+keeps the buffer from overflowing with ``dec_ready`` high. A steady source
+holds up to 607 words ahead of decoding, those of one table period at one
+word every 22 cycles (specification, section "Stall chain"), and 607 + 417
+is the buffer's 1,024 bit periods. With ``LANES`` = 8 the bit period is 32
+cycles, 32 takes the place of 22 in the rules, and the burst bound is
+``1,024 - 417`` = 607 words. The table gives the fastest regular spacing for some packet lengths, in whole
 cycles a word, with the rest of the period as a pause after the packet:
 
 ============== ============== ================ ==================================
@@ -86,19 +97,21 @@ The block handles a broken rule as follows.
 =========================================================== ====================================================================
 event                                                       outcome
 =========================================================== ====================================================================
-word without ``smp_sop`` while no packet is open             dropped
+word without ``smp_sop`` while no packet is open             dropped without status, whether or not the buffer is full
 word with ``smp_sop`` while a packet is open                 the open packet is closed after its last stored word, ``STATUS.framing`` is set, and the new packet starts
 word that finds the packet buffer full                       dropped, the open packet is closed after its last stored word, ``STATUS.overflow`` is set, ``OVERFLOW_COUNT`` counts one, and every word up to the next ``smp_sop`` is dropped
-first word (``smp_sop``) that finds the buffer full          dropped with the rest of its packet; the packet is kept in the packet order as an empty packet, ``STATUS.overflow`` is set, and ``OVERFLOW_COUNT`` counts one
+first word (``smp_sop``) that finds the buffer full          dropped with the rest of its packet; the packet is kept in the packet order as an empty packet and is closed, so the next ``smp_sop`` sets no ``STATUS.framing``; ``STATUS.overflow`` is set, and ``OVERFLOW_COUNT`` counts one
 =========================================================== ====================================================================
 
 A closed (truncated) packet is decoded up to its last stored word and ends
 with ``dec_last`` as usual. Besides the one word kept free for a marker, up to
 15 empty-packet markers can wait for space in a full buffer. A further empty
 packet is counted but lost from the packet order, so later packets pair with
-the wrong estimates until the next core reset. This needs
-``dec_ready`` held low far beyond the hold-off of the specification. An empty packet takes the next estimate in order,
-which is then discarded. It gives no decision beat.
+the wrong estimates until the next core reset. Within the rules above this
+needs ``dec_ready`` held low far beyond the hold-off budget of the
+specification. An empty packet takes the next estimate in order, which is
+then discarded. It gives no decision beat, and it sets ``STATUS.drained``
+only when its estimate is bad.
 
 After a core reset, words are dropped until the next ``smp_sop``.
 
@@ -139,16 +152,18 @@ Each beat carries eight decided bits, the oldest in ``dec_data[0]``. The beat
 that carries the last bit of a packet has ``dec_last`` high. When the packet
 length is not a multiple of 8, the unused high bits of that beat are 0. A beat
 is held, unchanged, until ``dec_ready`` is high at a rising edge. ``dec_ready``
-may stay low for as long as the specification's hold-off allows without loss
-of data (section "Stall chain"). Beyond that the packet buffer overflows, with
-the outcome given under Samples.
+may stay low without loss of data while the stalls together stay within the
+hold-off budget of the specification (section "Stall chain"). The backlog of
+a stall drains only while the source runs slower than the decoder, so at the
+full input rate the budget is spent for good. Beyond it the packet buffer
+overflows, with the outcome given under Samples.
 
 Decoding rate
 -------------
 
-The decoder takes one bit every 22 ``clk`` cycles (32 with ``LANES`` = 8),
-38.2 Mbit/s at 840 MHz. The reference builder is busy 13,338 cycles with each
-table and takes the six beats of the next estimate only when it is idle, so
+The decoder takes one bit every 22 ``clk`` cycles, 38.2 Mbit/s at 840 MHz.
+With ``LANES`` = 8, 32 takes the place of 22 throughout this page. The
+reference builder is busy 13,338 cycles with each table and takes the six beats of the next estimate only when it is idle, so
 in back-to-back traffic the tables follow each other every 13,344 cycles. The
 table of a packet is built while the packet before it decodes.
 
@@ -165,14 +180,18 @@ the specification, section "Throughput".
 The bench's workload run checks the rate. It sends four 1,024-bit packets back
 to back at one word per 22 cycles and prints ``FIGURE cycles_per_bit``, the
 ``clk`` cycles between the first decision beats of the second and the fourth
-packet divided by 2,048. The figure must be at most 22.01, so the decoder may
-lose no more than about 20 cycles over the two packet boundaries in between.
+packet divided by 2,048. The figure must be at most 22.01 (32.01 with
+``LANES`` = 8), so the decoder may lose no more than about 20 cycles over the
+two packet boundaries in between.
 
 Register ring
 -------------
 
 The ring passes one 48-bit word per ``ring_clk`` cycle from ``ring_in`` to
 ``ring_out`` through one register. A word is valid only with its valid bit.
+``ring_clk`` may stop or never start. Decoding goes on with the registers as
+they stand, and an access that is pending when the clock stops completes when
+it runs again.
 
 ========== ======= =====================================================================
 bits       field   function
@@ -218,14 +237,16 @@ addr    name                     access reset        content
 0x02    ``STATUS``               W1C    0            [0] ``overflow``, [1] ``estimate_error``, [2] ``drained``, [3] ``framing``
 0x03    ``OVERFLOW_COUNT``       RC     0            [15:0] packets closed or emptied by a full buffer, saturating
 0x04    ``ESTIMATE_ERROR_COUNT`` RC     0            [15:0] bad estimates, saturating
-0x05    ``PACKET_COUNT``         RC     0            [15:0] packets that ended with ``dec_last``, wrapping
+0x05    ``PACKET_COUNT``         RC     0            [15:0] packets that ended with ``dec_last``, wrapping, counted at the ``clk`` edge after the one that takes the ``dec_last`` beat
 ======= ======================== ====== ============ ===========================================================================
 
 W1C bits are cleared by writing 1. RC counters are read-only and are cleared by
 a write of any value, which is answered with op 5. A write to ``ID`` is answered
-with an error. ``metric_shift`` is taken at the start of each packet, so a
-change reaches the next packet.
+with an error. ``metric_shift`` is taken when a packet's first bit is
+decoded, so a write reaches every packet whose decoding has not begun.
 
+An access acts in one ``clk`` cycle between its request's slot and its
+response's slot. A hardware event in that window may fall before or after it.
 Where a ring access and a hardware event meet on one register in the same
 ``clk`` cycle:
 
@@ -238,10 +259,12 @@ Resets
 
 Each clock domain has its own reset. A reset is taken into its domain through a
 synchronizer, for both assertion and release: three ``clk`` stages for
-``rst_n`` and two ``ring_clk`` stages for ``ring_rst_n``. The domain's logic is
-in reset from the first edge at which the synchronized reset is low. In test
-mode the synchronizers are bypassed so that the tester drives reset directly.
-Every output changes only at a rising edge of its own clock.
+``rst_n`` and two ``ring_clk`` stages for ``ring_rst_n``. Hold ``rst_n`` low for
+at least two ``clk`` cycles and ``ring_rst_n`` for at least two ``ring_clk``
+cycles. A shorter pulse may be missed. The domain's logic is in reset from
+the first edge at which the synchronized reset is low. In test mode the
+synchronizers are bypassed so that the tester drives reset directly. Every
+output changes only at a rising edge of its own clock.
 
 The synchronized core reset falls at the third rising edge of ``clk`` after
 ``rst_n`` falls (the fourth if ``rst_n`` falls close to an edge), and the core
@@ -253,8 +276,8 @@ the following:
 - the packet buffer is emptied, both tables and any partial estimate are dropped, and the decision stream ends without ``dec_last``;
 - every register returns to its reset value;
 - words are dropped until the next ``smp_sop`` after the reset ends;
-- the ring node answers each request for this node with an error response, from when it sees the core in reset until at least three ``ring_clk`` cycles after the core leaves reset;
-- a ring access that was under way is answered with an error response; it is not executed again after the reset.
+- the ring node answers each request for this node with an error response, from when it sees the core in reset until at least three ``ring_clk`` cycles, and at most 33 ``clk`` cycles plus three ``ring_clk`` cycles, after the core leaves reset;
+- an access that the core carried out just before the reset may be answered as usual or with an error. The reset clears its effect either way, and an access that the reset broke off is never carried out afterwards.
 
 A ring reset alone does the following:
 

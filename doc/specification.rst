@@ -212,7 +212,7 @@ negative. ``D`` is below ``4 x 768^2``, so 22 bits hold it. The branch metric is
     bm = min(4095, D >> metric_shift)
 
 ``metric_shift`` comes from the ``CONTROL`` register (reset value 6) and is
-taken at the start of each packet.
+taken when the packet's first bit is decoded.
 
 Choice of the shift
 ~~~~~~~~~~~~~~~~~~~
@@ -462,24 +462,35 @@ way:
 4. While add-compare-select waits, the packet buffer is not read and fills at
    the input rate.
 
-The longest lossless hold-off counts only the packet buffer and the
-decoder's input queue. With ``B`` data slots held ahead of decoding when
-``dec_ready`` falls and a word every ``T`` cycles, the buffer overflows after
-``(1,024 - B) x T`` cycles. The largest backlog of a steady source in
-back-to-back traffic is the words that arrive during one table period,
-``B = 13,344 / T`` rounded up:
+The hold-off is a budget, and it counts only the packet buffer and the
+decoder's input queue. With ``B`` data slots held ahead of decoding when the
+first stall begins and a word every ``T`` cycles, the stalls together may last
+``(1,024 - B) x T`` cycles. A stall adds the words that arrive during it to
+the backlog. The decoder wins them back only at the rate by which the source
+is slower than both the decoder and the table period, which is not at all at
+the full rate or in back-to-back traffic that the tables limit. The budget
+therefore holds until the source leaves a gap that drains the backlog. A
+stall that stops add-compare-select before a packet's last bit also delays
+every later table by up to its length.
+
+The largest backlog of a steady source in back-to-back traffic is the words
+that arrive during one table period, ``B = 13,344 / T`` rounded up. The table
+gives the budget of steady sources at twelve lanes:
 
 ============================= ======== ======= ============================
-source                        ``T``    ``B``   lossless hold-off
+source                        ``T``    ``B``   hold-off budget
 ============================= ======== ======= ============================
 full rate                     22       607     9,174 cycles (10.9 us)
 512-bit packets back to back  26       514     13,260 cycles (15.8 us)
 20 Mbit/s                     42       318     29,652 cycles (35.3 us)
 ============================= ======== ======= ============================
 
-The full-rate figure is ``(1,024 - 607) x 22``. A source that sends a packet
-in a burst, at up to one word in 8 cycles, and then leaves the gap of the
-input rule holds a larger backlog and gets a shorter hold-off.
+The full-rate figure is ``(1,024 - 607) x 22``. With ``LANES`` = 8, ``B`` is
+417 at 32 cycles a word and the budget ``(1,024 - 417) x 32`` = 19,424 cycles.
+A source that runs ``E`` words ahead of its steady spacing, within the burst
+bound of "Interface of mlsd", section "Samples", holds ``E`` more words, and
+its budget is ``(1,024 - B - E) x T``. At the full rate the largest burst
+leaves none.
 
 Throughput
 ----------
