@@ -143,7 +143,19 @@ if {$stage eq "floorplan"} {
     set verdict [format "core of %d sites by %d rows; at %.0f%%, %d by %d, grown by %d rows of %d sites each, give %d by %d; synthesized utilization %.2f%%" \
         $core_sites $core_rows [expr {100 * $target(utilization)}] $sized_sites $sized_rows \
         $target(growth_rows) $step_sites $sites $rows [expr {100 * $area(synthesized) / $core_area}]]
-    if {$core_sites != $sites || $core_rows != $rows} {
+
+    # Hold a frozen outline to its targets
+    # The core must be the frozen outline and must still hold this netlist
+    # at the target utilization, since later netlists keep the outline.
+    if {[info exists target(core_sites)]} {
+        set verdict [format "%s; frozen outline %d by %d" $verdict $target(core_sites) $target(core_rows)]
+        if {$core_sites != $target(core_sites) || $core_rows != $target(core_rows)} {
+            fail "$verdict, which the core is not"
+        }
+        if {$sites > $core_sites || $rows > $core_rows} {
+            fail "$verdict, too small for this netlist"
+        }
+    } elseif {$core_sites != $sites || $core_rows != $rows} {
         fail $verdict
     }
     puts "$name: PASS $verdict"
