@@ -394,8 +394,11 @@ the port once in 22 cycles, so at most 7 writes fall into 135 cycles and the
 128 reads of a block finish within 135 cycles of port time, a tenth of the
 block period (9.6%). A flush reads at most 128 words and takes no longer.
 
-The traceback holds one block that runs and one job that waits. Job calls
-come every 64 bits in a packet and at its last bit, and the first call of a
+The traceback holds one block that runs and one job that waits in its job
+slot. A job that waits for room in the reversal buffer is the waiting job and
+keeps the slot. A call that finds the slot taken waits at the end of the
+sequencer's pipeline until the slot frees. Job calls come every 64 bits in a
+packet and at its last bit, and the first call of a
 packet of 64 bits or more comes at least 64 bits (1,408 cycles) after the
 flush call of the packet before, while two blocks take at most about 270
 cycles. For packets of 64 bits or more, with ``dec_ready`` high, a bit never
@@ -444,7 +447,11 @@ bad estimate, or an empty packet meeting its bank, releases the bank without
 decoding, and a packet paired with a bad estimate is drained from the buffer.
 A bank is released when the last bit of its packet has read it. The builder
 starts the next table in that bank as soon as it is released and the next
-estimate is in.
+estimate is in. The sequencer signals the release one read cycle ahead, so
+``est_ready`` rises in the cycle of the bank's last read, the cycle in which
+the next packet's first bit can start. A release without decoding raises
+``est_ready`` in the cycle after it, again the first cycle in which the next
+packet can start.
 
 Stall chain
 -----------
@@ -458,7 +465,8 @@ way:
    the whole block.
 3. Add-compare-select starts bit ``g`` only if the survivor word that it would
    write is not needed by a block still to be decoded, and if a traceback that
-   the previous bit called for has been taken.
+   the previous bit called for has been taken or will find the job slot free.
+   A bit that calls a traceback does not wait for the slot itself.
 4. While add-compare-select waits, the packet buffer is not read and fills at
    the input rate.
 
@@ -742,7 +750,8 @@ of ``pair_busy[release_settle_pair]``, which is the ``else`` arm of the set
 so the set has priority. ``release_settle_pair`` and ``pair_busy`` are both
 reset to 0. In the first cycle after the reset the clear therefore meets a
 flag that is already 0, or loses to the set. At the same edge
-``release_settle`` takes ``table_release``, which is 0 after the reset, and
+``release_settle`` takes ``table_release``, which is 0 in the first cycle
+after the reset because no table is read and the input queue is empty, and
 from then on the mutant and the design are the same.
 
 Mutant 18 sticks ``room_for_marker`` at 0 in ``empty_now = empty_packet &&

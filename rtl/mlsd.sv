@@ -146,6 +146,24 @@ module mlsd #(
     .table_read_data    (table_read_data)
   );
 
+  // Track the banks that a packet reads, for the assertion only
+  // A bank counts as read from its first read until its table is released
+  // and its last read is over.
+  logic [1:0] bank_reading;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bank_reading <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        bank_reading[bank] <= (table_read && table_read_pair == 1'(bank)) || (bank_reading[bank] && table_ready[bank]);
+      end
+    end
+  end
+
+  table_write_after_reads: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    table_write |-> !bank_reading[table_write_pair]);
+
   // Sequencer
   logic [2:0]            metric_shift;
   logic                  drained_event;

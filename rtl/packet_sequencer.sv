@@ -170,7 +170,7 @@ module packet_sequencer #(
   logic          issue_free;
   logic          survivor_room;
   logic          job_call_now;
-  logic          job_in_flight;
+  logic [1:0]    calls_untaken;
   logic          job_room;
   logic          start_ready;
   logic          continue_ready;
@@ -205,27 +205,30 @@ module packet_sequencer #(
   assign issue_free = !table_read || read_last;
   assign survivor_room = 9'(global_bit - survivor_tail) < 9'd256;
   assign job_call_now = regular_job || is_last;
-  assign job_room = !job_call_now || (job_free && !job_in_flight);
   assign pair_ready = table_ready[pair_next] && !pair_busy[pair_next];
 
   assign start_ready = state == IDLE && head_valid && head_sop && head_data && pair_ready && !table_bad[pair_next];
   assign continue_ready = state == DECODE && head_valid;
   assign issue = (start_ready || continue_ready) && last_known && issue_free && survivor_room && job_room;
 
-  // Issue a bit that calls a traceback block only when its job will find the slot free.
-  // Checking at the calling bit, not the one after it, keeps the bits back to back.
+  // Hold back the bit after a call until the call is taken, or until the slot
+  // is free with no other call ahead, so that the call will find it free. A
+  // call reaches the slot about 31 cycles after its bit starts, before the
+  // bit after next can start, so at most one call can be pending here.
+  assign job_room = calls_untaken == 2'd0 || (calls_untaken == 2'd1 && job_free);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      job_in_flight <= 1'b0;
-    end else if (issue && job_call_now) begin
-      job_in_flight <= 1'b1;
-    end else if (job_valid) begin
-      job_in_flight <= 1'b0;
+      calls_untaken <= 2'd0;
+    end else begin
+      calls_untaken <= calls_untaken + 2'(issue && job_call_now) - 2'(job_valid);
     end
   end
 
-  // Release after the last read of a packet
-  assign release_due = table_read && read_last && bit_last;
+  // Release one read before the last read of a packet
+  // The builder registers its ready from the release, so est_ready rises in
+  // the cycle of the last read, when the next packet can start.
+  assign release_due = table_read && bit_last && read_cycle == 5'(CYCLES - 2);
 
   // Skip slots without decoding
   assign take_without_decode = state == IDLE && head_valid && head_sop && pair_ready && (!head_data || table_bad[pair_next]) && !release_due;
@@ -262,8 +265,6 @@ module packet_sequencer #(
     if (!rst_n) begin
       pair_next <= 1'b0;
       pair_busy <= 2'b00;
-      table_release <= 1'b0;
-      table_release_pair <= 1'b0;
       release_settle <= 1'b0;
       release_settle_pair <= 1'b0;
     end else begin
@@ -281,12 +282,14 @@ module packet_sequencer #(
         end
       end
 
-      table_release <= release_due || take_without_decode;
-      table_release_pair <= release_due ? table_read_pair : pair_next;
       release_settle <= table_release;
       release_settle_pair <= table_release_pair;
     end
   end
+
+  // Pass each release to the builder in the cycle that it is due
+  assign table_release = release_due || take_without_decode;
+  assign table_release_pair = release_due ? table_read_pair : pair_next;
 
   // Read CYCLES table words per bit, from row CYCLES for an odd bit
   always_ff @(posedge clk) begin
@@ -467,6 +470,28 @@ module packet_sequencer #(
   assign decision_cycle = stage_cycle[7];
 
   // Call the traceback when the best state of the bit is final
-  assign job_valid = stage_valid[9] && stage_cycle[9] == 5'(CYCLES - 1) && job_call;
+  // A call that finds the slot taken waits here. The job registers and the
+  // best state hold meanwhile, because the next bit has not started.
+  logic job_arrival;
+  logic call_waiting;
+
+  assign job_arrival = stage_valid[9] && stage_cycle[9] == 5'(CYCLES - 1) && job_call;
+  assign job_valid = (job_arrival || call_waiting) && job_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      call_waiting <= 1'b0;
+    end else if (job_valid) begin
+      call_waiting <= 1'b0;
+    end else if (job_arrival) begin
+      call_waiting <= 1'b1;
+    end
+  end
+
+  calls_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    calls_untaken != 2'd3);
+
+  next_bit_after_call_taken: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    call_waiting |-> !table_read && !(|stage_valid[8:1]));
 
 endmodule
