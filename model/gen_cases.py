@@ -88,6 +88,19 @@ CASE_LIST = {
         (256, "middle", 9.0, "good"),
         (256, "middle", 9.0, "good"),
     ]),
+    "b2b417": (111, [
+        (417, "middle", 9.0, "good"),
+        (417, "early", None, "good"),
+        (417, "middle", 10.0, "good"),
+        (417, "middle", 8.0, "good"),
+        (417, "early", None, "good"),
+        (417, "middle", 9.0, "good"),
+    ]),
+    "stall_release": (112, [
+        (800, "middle", 9.0, "good"),
+        (100, "early", None, "good"),
+        (100, "middle", 9.0, "good"),
+    ]),
     "shift0": (108, [
         (512, "faint", 6.0, "good"),
         (512, "faint", 6.0, "good"),
