@@ -69,7 +69,7 @@ check-sram-test-mode:
 
 # The bench at eight lanes, on a copy of the RTL whose top defaults to eight
 EIGHT_LANES := $(BUILD)/eight_lanes
-EIGHT_LANES_TESTS ?= workload lengths b2b512 overflow core_reset
+EIGHT_LANES_TESTS ?= workload lengths b2b512 overflow core_reset table_period stall_release
 
 bench-eight-lanes:
 	@rm -rf $(EIGHT_LANES) && mkdir -p $(EIGHT_LANES)/rtl

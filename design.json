@@ -70,9 +70,9 @@
       "+test=clipped",
       "+test=estimate_errors",
       "+test=overflow",
-      "+test=holdoff",
+      "+test=holdoff +then=stall_release",
       "+test=core_reset +then=sram_test_mode",
-      "+test=ring",
+      "+test=ring +then=table_period",
       "+test=ring_reset",
       "+test=metric_shift",
       "+test=gaps"

@@ -471,6 +471,7 @@ module mlsd_tb #(
   estimate_job_t estimate_jobs [$];
   bit estimate_busy = 0;
   int estimates_done = 0;
+  longint estimate_taken [$];
   int core_resets = 0;
 
   initial begin
@@ -497,6 +498,9 @@ module mlsd_tb #(
           @(posedge clk);
           aborted = core_resets != generation;
         end while (est_ready_sampled !== 1'b1 && !aborted);
+        if (b == 0 && !aborted) begin
+          estimate_taken.push_back(cycle);
+        end
       end
       if (!aborted && job.beats == estimate_size[job.index] && estimate_good(job.index)) begin
         build_start = cycle;
@@ -527,6 +531,7 @@ module mlsd_tb #(
 
   // Sample port
   int words_sent = 0;
+  longint word_cycle = 0;
   int backlog_limit = 0;
 
   // Send words of a packet, one every gap cycles
@@ -543,6 +548,7 @@ module mlsd_tb #(
       smp_valid = 1'b1;
       {smp_eop, smp_sop, smp_data} = sample_words[packet_first[packet] + w];
       words_sent++;
+      word_cycle = cycle;
       @(negedge clk);
       smp_valid = 1'b0;
       smp_sop = 1'b0;
@@ -930,8 +936,9 @@ module mlsd_tb #(
     end
   endtask
 
-  // Back-to-back packets that find their tables ready decode without a gap,
-  // so their first beats are spaced by exactly the decode time of a packet.
+  // Back-to-back packets whose words are waiting decode without a gap, so
+  // their first beats are spaced by exactly the decode time of a packet, or
+  // by the table period where a packet is shorter than that.
   task automatic check_boundaries(int from_entry, int to_entry);
     longint spacing;
     longint expected;
@@ -942,6 +949,7 @@ module mlsd_tb #(
     for (int e = from_entry; e < to_entry; e++) begin
       spacing = entry_first_cycle[e + 1] - entry_first_cycle[e];
       expected = longint'(CYCLES_PER_BIT) * packet_size[entry_packet[e]];
+      expected = expected > TABLE_CYCLES ? expected : TABLE_CYCLES;
       if (spacing != expected) begin
         fail($sformatf("first beats of packets %0d and %0d are %0d cycles apart, expected %0d",
                        entry_packet[e], entry_packet[e + 1], spacing, expected));
@@ -1859,6 +1867,134 @@ module mlsd_tb #(
     check_counters(32'd0);
   endtask
 
+  // Packets that the table period paces
+  task automatic test_table_period();
+    int order [$];
+    int entry;
+    int first;
+
+    entry = entry_first_cycle.size();
+    if (TABLE_CYCLES % CYCLES_PER_BIT == 0) begin
+
+      // A packet of exactly one table period leaves no slack at a bank release
+      load_case("b2b417");
+      if (packet_size[0] * CYCLES_PER_BIT != TABLE_CYCLES) begin
+        fail($sformatf("case b2b417 has %0d-bit packets, not one table period at %0d cycles a bit",
+                       packet_size[0], CYCLES_PER_BIT));
+        return;
+      end
+      note($sformatf("phase: %0d-bit packets back to back at one word per %0d cycles, no pause",
+                     packet_size[0], CYCLES_PER_BIT));
+      for (int p = 0; p < packet_size.size(); p++) begin
+        order.push_back(p);
+      end
+      run_schedule(order, CYCLES_PER_BIT, 0);
+      report_figure($sformatf("cycles_per_bit_%0d", packet_size[1]), entry + 1, entry + 3,
+                    packet_size[1] + packet_size[2], 0.0);
+    end else begin
+
+      // No packet length fits the table period exactly at this lane count.
+      // Short packets behind a long one show the same release from a backlog.
+      note($sformatf({"phase: no packet lasts exactly %0d cycles at %0d cycles a bit, so ",
+                      "512-bit packets follow a 1,024-bit one from a backlog"}, TABLE_CYCLES,
+                     CYCLES_PER_BIT));
+      load_case("workload");
+      first = packet_size.size();
+      load_case("b2b512", 1);
+      order.push_back(0);
+      for (int p = first; p < first + 4; p++) begin
+        order.push_back(p);
+      end
+      run_schedule(order, 8, 900);
+    end
+    check_boundaries(entry, entry + order.size() - 1);
+    check_counters(32'd0);
+    expect_register(ADDR_OVERFLOW_COUNT, 0, "OVERFLOW_COUNT");
+  endtask
+
+  // Bank release by the last bit of a packet while dec_ready is held low
+  localparam int STALL_LEAD_BITS = 185;
+  localparam int STALL_CYCLES = 20000;
+
+  // The last bit reads its bank at least one bit period after its word
+  // arrives, and about three when two bits wait ahead of it in the input
+  // queue. Eight bit periods leave room for the buffer's write and read.
+  localparam int RELEASE_LIMIT = 8 * CYCLES_PER_BIT;
+
+  task automatic test_stall_release();
+    int first_taken;
+    int done;
+    int lead;
+    longint last_word;
+    longint stall_end;
+    longint delay;
+
+    load_case("stall_release");
+    arm_watchdog(2 * TABLE_CYCLES + CYCLES_PER_BIT * packet_size[0] + STALL_CYCLES +
+                 2 * 100 * packet_gap(packet_size[1]));
+    first_taken = estimate_taken.size();
+    done = estimates_done;
+    for (int p = 0; p < 3; p++) begin
+      queue_estimate(p);
+      expect_packet(p);
+    end
+
+    // Start packet 0 once its table is built, which the taking of the next
+    // estimate shows, so that each bit decodes soon after its word
+    while (estimates_done < done + 2) begin
+      @(negedge clk);
+    end
+    lead = packet_size[0] - STALL_LEAD_BITS;
+    note($sformatf("sending packet 0 (%0d bits), packets 1 and 2 after the stall", packet_size[0]));
+    send_words(0, 0, lead, CYCLES_PER_BIT);
+
+    // Hold dec_ready low from 185 bits before the last word. The reversal
+    // buffer then fills with the blocks of bits 639 and 703, and the block
+    // of bit 767 waits, but no bit after 767 writes a survivor word that a
+    // waiting block still reads.
+    dec_ready_hold = 1;
+    note($sformatf("dec_ready held low after %0d words, %0d beats of packet 0 taken", lead,
+                   beat_index));
+    if (expect_queue.size() == 0 || expect_queue[0].packet != 0 || beat_index != 64) begin
+      fail($sformatf("stall must begin with 64 beats of packet 0 taken, %0d taken", beat_index));
+    end
+    send_words(0, lead, STALL_LEAD_BITS, CYCLES_PER_BIT);
+    last_word = word_cycle;
+    while (cycle < last_word + STALL_CYCLES) begin
+      @(negedge clk);
+    end
+    dec_ready_hold = 0;
+    stall_end = cycle;
+    note($sformatf("dec_ready released %0d cycles after the last word of packet 0",
+                   stall_end - last_word));
+
+    // Estimate 2 goes in soon after the last bit releases its bank, so its
+    // table is built during the stall
+    while (estimate_taken.size() < first_taken + 3 && cycle < stall_end + TABLE_CYCLES) begin
+      @(negedge clk);
+    end
+    if (estimate_taken.size() < first_taken + 3) begin
+      fail($sformatf("estimate 2 not taken within %0d cycles of the end of the stall",
+                     TABLE_CYCLES));
+    end else begin
+      delay = estimate_taken[first_taken + 2] - last_word;
+      note($sformatf("estimate 2 taken %0d cycles after the last word of packet 0", delay));
+      if (delay < CYCLES_PER_BIT || delay > RELEASE_LIMIT) begin
+        fail($sformatf("estimate 2 taken %0d cycles after the last word of packet 0, not %0d to %0d",
+                       delay, CYCLES_PER_BIT, RELEASE_LIMIT));
+      end
+    end
+
+    // Packets 1 and 2 at the pace of the input rule
+    for (int p = 1; p < 3; p++) begin
+      note($sformatf("sending packet %0d (%0d bits)", p, packet_size[p]));
+      send_packet(p, packet_gap(packet_size[p]));
+    end
+    wait_decisions();
+    check_counters(32'd0);
+    expect_register(ADDR_OVERFLOW_COUNT, 0, "OVERFLOW_COUNT");
+  endtask
+
   // SRAM traffic in test mode
   localparam int TEST_LEAD_CYCLES = 3500;
   localparam int TEST_WINDOW_CYCLES = 4000;
@@ -1988,6 +2124,8 @@ module mlsd_tb #(
       "metric_shift": test_metric_shift();
       "gaps": test_gaps();
       "sram_test_mode": test_sram_test_mode();
+      "table_period": test_table_period();
+      "stall_release": test_stall_release();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
