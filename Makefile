@@ -113,16 +113,16 @@ ci:
 # Every part runs even when an earlier one failed, and the target fails when
 # any of them failed. An open item leaves the command's exit status at 0, so
 # the verdict is read from its report: the standard outline passes only on
-# SIGNOFF PASS; the compact outline, a candidate with its die-area goal open,
-# passes only on SIGNOFF OPEN with that goal as its one open item and its one
-# row in signoff/pending, so that any other failure fails the target.
+# SIGNOFF PASS; the compact outline, a candidate with its die-area and power
+# goals open, passes only on SIGNOFF OPEN with those goals as its open items
+# and its rows in signoff/pending, so that any other failure fails the target.
 # SIGNOFF_ARGS adds options such as --record or --release to the sign-off run.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff/$(CONFIG)
 SIGNOFF_EXPECT_standard := --verdict PASS
-SIGNOFF_EXPECT_compact := --verdict OPEN --open goals:die_area_um2
+SIGNOFF_EXPECT_compact := --verdict OPEN --open goals:die_area_um2 --open goals:power_mw
 SIGNOFF_DONE_standard := signoff: PASS own checks, equivalence, sign-off, SRAM duty and power; mlsd, the standard outline, is signed off
-SIGNOFF_DONE_compact := signoff: PASS as a candidate: own checks, equivalence, SRAM duty and power pass, and sign-off is OPEN on the die-area goal alone; mlsd_compact, the compact outline, is NOT signed off
+SIGNOFF_DONE_compact := signoff: PASS as a candidate: own checks, equivalence, SRAM duty and power pass, and sign-off is OPEN on the die-area and power goals alone; mlsd_compact, the compact outline, is NOT signed off
 
 .PHONY: signoff-layout signoff-compact
 

@@ -100,7 +100,7 @@ def main():
         fail(f"pending rows of {args.config}: {', '.join(sorted(rows)) or 'none'}; "
              f"only {', '.join(wanted)} allowed")
     print(f"signoff_verdict: PASS {args.config} SIGNOFF OPEN with {', '.join(wanted)} "
-          "its one open item and pending row")
+          "as its open items and pending rows")
 
 
 if __name__ == "__main__":
