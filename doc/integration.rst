@@ -10,25 +10,19 @@ Hand-off views
 --------------
 
 Take ``views/``: it holds the views of the signed-off block, the
-**standard outline** of release 2.0, which release 2.2 builds again byte for
-byte (run r30). Release 2.0 is a new layout from synthesis to GDS: the metric
-array's ports are pruned to the locations that the schedule reaches, the SRAM
-clock gates are part of the RTL, and the outline is derived again at 50%
-utilization. ``make finish views`` builds the layout into ``build/mlsd/`` with
-its views in ``build/mlsd/views/``. The abstract, the timing models and the
-pin order are also kept in ``views/``, and sign-off holds them equal to the
-ones that the build writes. Build the views of an earlier release from a
-clean checkout of its commit (the README lists the releases and their
-commits). The figures below are those of release 2.0 from run r24, unless
-they name another run.
+**standard outline** of release 2.3. Release 2.3 is a new layout from
+synthesis to GDS of the RTL with the packet sequencer's two fixes (the bank
+release reaches the reference builder in time for the next estimate, and a
+bit that calls a traceback no longer waits for the job slot), on release
+2.0's outline, pins and supply straps. ``make finish views`` builds the
+layout into ``build/mlsd/`` with its views in ``build/mlsd/views/``. The
+abstract, the timing models and the pin order are also kept in ``views/``,
+and sign-off holds them equal to the ones that the build writes. Build the
+views of an earlier release from a clean checkout of its commit (the README
+lists the releases and their commits). The figures below are those of
+release 2.3 from run r31, unless they name another run.
 
-The signed-off release 2.0 differs from its candidate, commit 5d3fd1d, only in
-the testbench, the sign-off configuration and the documents. Its RTL, layout
-and views are those of the candidate: the DEF, the netlists, the abstract, the
-timing models and the pin order are byte for byte the same, and the GDS
-differs only in its time stamps (run r26).
-
-The **compact outline** of release 2.1 is a candidate that is not signed off.
+The **compact outline** is a candidate that is not signed off.
 Its views stand in ``views_compact/`` and are described in the section
 "Compact outline: candidate views" below; take them only where a smaller
 block is wanted before it is signed off.
@@ -60,26 +54,25 @@ and are estimates, which the header comment of each Liberty file also says.
 The two SDC files stand alone: they name only ports and cells of the netlist
 and read no other file.
 
-Every view changes against release 1.2, so a top placed around 1.2 must take
-2.0 in as a new macro:
+Against release 2.0 the abstract and the pin order are byte for byte the
+same, so a top placed around 2.0 keeps its floorplan, pins and supply
+straps and takes in the rest:
 
 =================== ==================================== ====================================
-view                release 1.2                          release 2.0
+view                release 2.0 (run r24)                release 2.3 (run r31)
 =================== ==================================== ====================================
-size                230.634 x 165.510 um (38,172 um2)    226.854 x 162.810 um (36,934 um2)
-signal pins         201 ports on their edges and layers  the same ports, edges, layers and
-                                                         order; positions moved with the edges
-supply pins         210 per net, 105 M7 straps a net     206 per net, 103 straps a net, same
-                                                         width, pitch and offset
-obstructions        the routed shapes on M1 to M7 and    M1 to M7 covered over the outline but
-                    the implant layers                   for an access window at each pin
+size                226.854 x 162.810 um (36,934 um2)    the same
+signal pins         201 ports on their edges and layers  the same ports, edges, layers,
+                                                         positions and order
+supply pins         206 per net, 103 M7 straps a net     the same
+obstructions        M1 to M7 covered over the outline    the same
+                    but for an access window at each pin
 antenna data        none (the kit has no antenna rules)  none
-timing models       release 1.2's layout                 new arcs from the new layout
-constraints         reference pins of 1.2's registers    same budgets, reference pin moved to
-                                                         a register of 2.0
-insertion of clk    261.2 / 191.4 / 154.5 ps             251.3 / 188.6 / 154.3 ps
+timing models       release 2.0's layout                 new arcs from the new layout
+constraints         the same budgets and reference pins  the same
+insertion of clk    251.3 / 188.6 / 154.3 ps             251.4 / 184.1 / 148.6 ps
 (SS / TT / FF)
-netlist, SPEF, GDS  release 1.2's                        new
+netlist, SPEF, GDS  release 2.0's                        new
 =================== ==================================== ====================================
 
 The abstract covers M1 to M7 over the whole outline, so your router takes no
@@ -110,7 +103,7 @@ Outline and pins
 ----------------
 
 The die is 226.854 x 162.810 um (36,934 um2) around a core of 224.694 x
-160.650 um, with a margin of 1.08 um (run r24). Samples and the channel
+160.650 um, with a margin of 1.08 um (run r31). Samples and the channel
 estimate enter on the west edge, the samples below the packet buffer and the
 estimate above it. Decisions leave on the east edge above the survivor SRAM.
 The register ring and the scan pins of chain 7 sit on the north edge in the
@@ -161,17 +154,18 @@ fixed 15.0 mW included:
 ========= ============== ==============================================
 corner    power          source
 ========= ============== ==============================================
-SS        34.7 mW        sign-off's power check, run r24 (1.2: 35.2 mW)
+SS        34.7 mW        sign-off's power check, run r31 (2.0: 34.7 mW)
 TT        37.3 mW        ``make report-power`` from the same activity,
-                         run r24 (1.2: 38.1 mW)
+                         run r31 (2.0: 37.3 mW)
 ========= ============== ==============================================
 
 At SS that is 55 mA on each rail at 0.63 V, so each of the 206 strap ends of
 a rail carries 0.27 mA on average, more over the SRAMs, which draw 22.6 mW
 of the total. Fed at those ends with an ideal supply, the block's static drop
-at SS is 1.20% on VDD (7.58 mV) and 1.20% on VSS (7.59 mV) in run r24,
-against 1.25% and 1.19% for release 1.2, worst in the centre west of the
-array, near (84, 76) um. The SRAMs' share rests on the kit's SRAM model,
+at SS is 1.28% on VDD (8.05 mV) and 1.23% on VSS (7.76 mV) in run r31,
+against 1.20% on each for release 2.0, worst at an SRAM clock buffer west of
+the array near (72.7, 59.1) um on VDD and at a clock buffer near
+(154.0, 75.6) um on VSS. The SRAMs' share rests on the kit's SRAM model,
 which charges clock energy at every clock edge; a compiled SRAM whose
 internal clock already follows its enable would save less.
 
@@ -185,27 +179,27 @@ figures above.
 Clocks
 ------
 
-``clk`` enters at the middle of the south edge and reaches 7,904 sinks, nine
-of them SRAM clock pins, through 449 buffers and inverters, the 23 clock gates
+``clk`` enters at the middle of the south edge and reaches 7,895 sinks, nine
+of them SRAM clock pins, through 446 buffers and inverters, the 23 clock gates
 of the units and the nine SRAM clock gates. Each SRAM has a branch of its own
 from the ungated tree, ending in its gate and set to the mean arrival of its
 registers. Its insertion delay and skew inside the block, from the ``clk``
 pin to every register and SRAM clock pin, are:
 
 ======== ================ ========= ==========================
-corner   insertion delay  skew      release 1.2 (run r20)
+corner   insertion delay  skew      release 2.0 (run r24)
 ======== ================ ========= ==========================
-SS       251.3 ps         25.1 ps   261.2 ps, 20.8 ps
-TT       188.6 ps         20.1 ps   191.4 ps, 15.1 ps
-FF       154.3 ps         21.3 ps   154.5 ps, 15.9 ps
+SS       251.4 ps         43.4 ps   251.3 ps, 25.1 ps
+TT       184.1 ps         29.4 ps   188.6 ps, 20.1 ps
+FF       148.6 ps         23.7 ps   154.3 ps, 21.3 ps
 ======== ================ ========= ==========================
 
-Balance the resampler and the LDPC decoder to these figures again (run r24,
+Balance the resampler and the LDPC decoder to these figures again (run r31,
 own clock tree check with the extracted parasitics, no derates, each SRAM pin
-measured behind its gate). A top balanced to release 1.2 that takes 2.0
-unchanged clocks its own registers 9.9 ps after the block's at SS, 2.8 ps at
-TT and 0.2 ps at FF, against 36 ps of setup uncertainty at the sample,
-estimate and decision ports.
+measured behind its gate). A top balanced to release 2.0 that takes 2.3
+unchanged clocks its own registers 0.1 ps before the block's at SS, and
+4.5 ps after them at TT and 5.7 ps at FF, against 36 ps of setup uncertainty
+at the sample, estimate and decision ports.
 ``ring_clk`` is asynchronous to ``clk``, 100 MHz, and enters on the north
 edge among the ring pins. In scan shift both clocks run at 100 MHz.
 
@@ -255,28 +249,29 @@ no SRAM is strobed while the chains shift. Since release 1.2 the SRAM clock
 gates follow the chip enable with their test enable tied low, so no SRAM
 clock pin toggles in shift either. ``scan_en`` selects the scan path
 in every flop and opens every unit's clock gate. The own scan shift
-simulation of run r24 shifts 96 bits through every chain of the final
+simulation of run r31 shifts 96 bits through every chain of the final
 netlist and sees no SRAM strobe.
 
 Compact outline: candidate views
 --------------------------------
 
-``make finish views OUTLINE=compact`` builds release 2.1's layout into
-``build/mlsd_compact/`` with its views in ``build/mlsd_compact/views/``, the
-same file names as above, and ``views_compact/`` keeps its abstract, timing
-models and pin order, which the sign-off configuration ``mlsd_compact``
-holds equal to the ones built. The layout is release 2.1's byte for byte
-(run r30). It is **not signed off**: its die of 32,088 um2 misses its goal
-of 30,850 um2, while every other check passes (runs r28 and r30). The RTL,
-synthesis, constraints, port names, edges and order are those of the
-standard outline; the figures in this section are release 2.1's from run
-r28.
+``make finish views OUTLINE=compact`` builds the compact layout of release
+2.3 into ``build/mlsd_compact/`` with its views in
+``build/mlsd_compact/views/``, the same file names as above, and
+``views_compact/`` keeps its abstract, timing models and pin order, which the
+sign-off configuration ``mlsd_compact`` holds equal to the ones built. Its
+outline, abstract and pin order are release 2.1's. It is **not signed off**:
+its die of 32,088 um2 misses its goal of 30,850 um2, and its power of
+35.11 mW at SS misses its goal of 34.66 mW, while every other check passes
+(run r31). The RTL, synthesis, constraints, port names, edges and order are
+those of the standard outline; the figures in this section are from run
+r31.
 
 Every view changes against ``views/``, so a top placed around the signed-off
 block must take the compact outline in as a new macro:
 
 =================== ==================================== ====================================
-view                release 2.0 (run r24)                release 2.1 (run r28)
+view                standard outline                     compact outline
 =================== ==================================== ====================================
 size                226.854 x 162.810 um (36,934 um2)    211.464 x 151.740 um (32,088 um2)
 signal pins         201 ports; samples below and         the same 201 ports, edges, layers
@@ -290,14 +285,13 @@ supply pins         206 per net, 103 M7 straps a net     192 per net, 96 M7 stra
 obstructions        M1 to M7 covered over the outline    the same over the new outline
                     but for an access window at each pin
 antenna data        none (the kit has no antenna rules)  none
-timing models       release 2.0's layout                 new arcs from the new layout
-constraints         reference pins of 2.0's registers    same budgets, reference pins of the
-                                                         new layout
-insertion of clk    251.3 / 188.6 / 154.3 ps             248.1 / 186.4 / 152.5 ps
+timing models       the standard layout                  arcs of the compact layout
+constraints         the same budgets                     the same budgets
+insertion of clk    251.4 / 184.1 / 148.6 ps             246.1 / 181.5 / 146.4 ps
 (SS / TT / FF)
-skew of clk         25.1 / 20.1 / 21.3 ps                26.9 / 28.2 / 30.9 ps
+skew of clk         43.4 / 29.4 / 23.7 ps                31.0 / 28.0 / 28.3 ps
 (SS / TT / FF)
-netlist, SPEF, GDS  release 2.0's                        new
+netlist, SPEF, GDS  the standard layout                  the compact layout
 =================== ==================================== ====================================
 
 Pins on the compact outline: samples and the channel estimate enter on the
@@ -309,12 +303,12 @@ lies under the columns of SRAMs, which reach down to the core's south edge.
 
 Supply on the compact outline: the M7 straps keep the width, pitch and
 offset (strap left edges at 1.408 + 2.176 k for VSS and 2.496 + 2.176 k for
-VDD, k = 0 to 95), 192 pins a net. Power in the workload is 34.6 mW at SS
-and 37.5 mW at TT (run r28), and the static drop at SS 1.04% on VDD and
-0.96% on VSS, worst at reference SRAM B0 near (160.6, 75.6) um. A top
-balanced to the standard outline that takes the compact one unchanged
-clocks its own registers 3.2 ps after the block's at SS, 2.2 ps at TT and
-1.8 ps at FF, and the skew inside the block at FF is 9.6 ps larger.
+VDD, k = 0 to 95), 192 pins a net. Power in the workload is 35.1 mW at SS
+and 37.7 mW at TT, and the static drop at SS 1.06% on VDD and 0.98% on VSS,
+worst at reference SRAM B0 near (160.6, 75.6) um. A top balanced to the
+standard outline that takes the compact one unchanged clocks its own
+registers 5.3 ps after the block's at SS, 2.6 ps at TT and 2.2 ps at FF,
+and the skew inside the block at FF is 4.6 ps larger.
 
 
 What the block level does not check

@@ -738,9 +738,9 @@ shift window is zero.
 Mutants that no port can see
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutants below survive the bench on the twelve-lane RTL of release 2.0
-(run r26: 27 of the 30 drawn over all modules caught, 19 of the 20 drawn in
-control logic). They are numbered as in the check's list, and each argument
+The mutants below survive the bench on the twelve-lane RTL of release 2.3
+(run r31: 27 of the 30 drawn over all modules caught, 19 of the 20 drawn in
+control logic, the same draw and survivors as release 2.0's). They are numbered as in the check's list, and each argument
 assumes the input rules of "Interface of mlsd".
 
 Mutant 0 inverts the reset value of ``release_settle`` in

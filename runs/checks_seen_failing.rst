@@ -138,6 +138,12 @@ were copies under ``build/`` and are not kept.
    * - ``make signoff-compact`` and its verdict reader ``scripts/signoff_verdict.py`` (review case R32)
      - a clean clone of 88d9e55 whose ``signoff/pending`` lacks the die-area row of ``mlsd_compact``, built and signed off from empty (19 min 34 s)
      - own checks, equivalence, SRAM duty and power passed; the run ended ``SIGNOFF FAIL mlsd_compact (not signed off): 30 passed; failed: goals``, and the reader ``signoff_verdict: FAIL the run ended 'SIGNOFF FAIL mlsd_compact ...', SIGNOFF OPEN wanted``; the target ended ``signoff: FAIL in sign-off (compact outline, mlsd_compact)``, exit 2 (run r30)
+   * - ``check_utilization`` at the floorplan stage, frozen outline (release 2.3)
+     - the standard floorplan of release 2.3 against a scratch copy of the standard targets asking 49% utilization, so that the frozen outline is too small for the netlist; and each outline's floorplan against the other outline's targets
+     - ``FAIL core of 4161 sites by 595 rows; at 49%, 4201 by 601, grown by 0 rows of 7 sites each, give 4201 by 601; synthesized utilization 49.88%; frozen outline 4161 by 595, too small for this netlist``, exit 1; with the other outline's targets ``FAIL ... frozen outline 3876 by 554, which the core is not`` and ``FAIL ... frozen outline 4161 by 595, which the core is not`` (run r31)
+   * - bench runs ``table_period`` and ``stall_release`` (release 2.3)
+     - release 2.2's RTL (c04102b), at twelve and at eight lanes
+     - ``ERROR: first beats of packets 4 and 5 are 13346 cycles apart, expected 13344`` (twelve lanes), ``FIGURE cycles_per_bit_417 32.002`` and ``ERROR: first beats of packets 1 and 2 are 13346 cycles apart`` (eight); ``ERROR: estimate 2 taken 20032 cycles after the last word of packet 0, not 22 to 176`` (twelve) and ``20042 ..., not 32 to 256`` (eight); each run exit 1 (run r31)
 
 Every make target of the own checks also failed, with a FAIL line, on a
 missing layout (``BUILD`` pointing at an empty folder), on a session that
