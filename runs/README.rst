@@ -417,6 +417,20 @@ record of each run is in the file that the last column names.
      - 47,306 (compact 47,707)
      - 7,137 (compact 7,129)
      - ``r30_release_2_2.rst``
+   * - r31
+     - 4479b0d
+     - release 2.3: the packet sequencer's two fixes, both outlines laid out
+       again, drop judged against the block's 1.5%; ``make signoff``
+       SIGNOFF PASS on ``mlsd``, ``make signoff-compact`` SIGNOFF OPEN on
+       the die-area and power goals; release run and CI in clean clones
+     - 0 (+80.0 worst; compact +81.1)
+     - 0
+     - +18.6 (compact +15.2)
+     - 0
+     - 0
+     - 47,495 (compact 47,471)
+     - 7,152 (compact 7,161)
+     - ``r31_release_2_3.rst``
 
 ``checks_seen_failing.rst`` records how each of the project's own checks was
 seen to fail on a bad input.

@@ -144,6 +144,9 @@ were copies under ``build/`` and are not kept.
    * - bench runs ``table_period`` and ``stall_release`` (release 2.3)
      - release 2.2's RTL (c04102b), at twelve and at eight lanes
      - ``ERROR: first beats of packets 4 and 5 are 13346 cycles apart, expected 13344`` (twelve lanes), ``FIGURE cycles_per_bit_417 32.002`` and ``ERROR: first beats of packets 1 and 2 are 13346 cycles apart`` (eight); ``ERROR: estimate 2 taken 20032 cycles after the last word of packet 0, not 22 to 176`` (twelve) and ``20042 ..., not 32 to 256`` (eight); each run exit 1 (run r31)
+   * - assertions ``table_write_after_reads`` (top) and ``next_bit_after_call_taken`` (sequencer) (release 2.3)
+     - scratch copies of release 2.3's RTL: one that releases a bank at the first bit of its packet instead of the last, run with the workload; one whose sequencer starts every bit whatever the job slot, run with ``holdoff`` and ``stall_release``
+     - ``[ProcAssertFail] concurrent assertion failed ... mlsd_tb.dut.table_write_after_reads`` (and the SRAM wrapper's ``no_read_at_write``); ``... mlsd_tb.dut.packet_sequencer.next_bit_after_call_taken``; each run exit 1 under the simulator (run r31). ``calls_counted`` was not seen failing.
 
 Every make target of the own checks also failed, with a FAIL line, on a
 missing layout (``BUILD`` pointing at an empty folder), on a session that
