@@ -171,7 +171,7 @@ Revision 2
      - Each SRAM wrapper holds chip enable inactive while ``test_mode`` is high, so no SRAM is strobed in test mode.
      - scan shift simulation (no SRAM strobed in test mode); sign-off hold in ``shift`` at FF
    * - R18
-     - A throughput limit of 22.2 passes a decoder that loses up to (22.2 - 22) x 2,048 / 2 = 204 cycles a 1,024-bit packet. A sustained source at 22 cycles a word turns this into 204 / 22 = 9.3 more words of backlog a packet, which fill the 1,024 - 607 = 417 free slots after about 45 packets, far beyond a four-packet run.
+     - A throughput limit of 22.2 passes a decoder that loses up to (22.2 - 22) x 2,048 / 2 = 204 cycles a 1,024-bit packet. A sustained source at 22 cycles a word turns this into 204 / 22 = 9.3 more words of backlog a packet, which fill the 414 free slots (the 1,021 that the block is sure to hold while it reads, less 607) after about 45 packets, far beyond a four-packet run.
      - low
      - Limit 22.01. A packet boundary costs no decode cycles, as the specification states (section "Throughput").
      - run ``workload`` (``FIGURE cycles_per_bit`` at most 22.01) and the bench's check of the boundary cost

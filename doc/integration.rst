@@ -234,7 +234,7 @@ short:
   840 MHz), eight bits to a beat. At the full input rate it absorbs
   ``dec_ready`` stalls of 9,174 cycles in all without loss, until the source
   leaves a gap that drains their backlog.
-- No more than 417 words of a packet may run ahead of one word every 22
+- No more than 410 words of a packet may run ahead of one word every 22
   cycles, and each estimate must be offered no later than its packet's first
   word.
 

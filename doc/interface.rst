@@ -60,8 +60,8 @@ from one bit. The source must keep to these rules:
 - an L-bit packet together with the gap before the next packet must average
   at least ``max(22, 13,344 / L)`` cycles a word, that is, the first words of
   two consecutive packets must be at least ``max(22 L, 13,344)`` cycles apart;
-- word ``n`` of a packet (from 0) no earlier than ``22 (n - 417)`` cycles
-  after its first word, so that no more than 417 words run ahead of one word
+- word ``n`` of a packet (from 0) no earlier than ``22 (n - 410)`` cycles
+  after its first word, so that no more than 410 words run ahead of one word
   every 22 cycles;
 - an estimate for every packet, in the same order as the packets, offered no
   later than the packet's first word.
@@ -71,13 +71,26 @@ the packet's words wait in the buffer meanwhile.
 
 The 22 is the decoder's bit period and 13,344 the period of the reference
 tables in back-to-back traffic (see "Decoding rate" below). The burst bound
-keeps the buffer from overflowing with ``dec_ready`` high. A steady source
-holds up to 607 words ahead of decoding, those of one table period at one
-word every 22 cycles (specification, section "Stall chain"), and 607 + 417
-is the buffer's 1,024 bit periods. With ``LANES`` = 8 the bit period is 32
-cycles, 32 takes the place of 22 in the rules, and the burst bound is
-``1,024 - 417`` = 607 words. The table gives the fastest regular spacing for some packet lengths, in whole
-cycles a word, with the rest of the period as a pause after the packet:
+keeps the buffer from overflowing with ``dec_ready`` high, and rests on two
+figures of the specification:
+
+- the decoder takes a packet's first slot no later than 13,344 cycles after
+  the packet's first word, in the cycle in which its table is built, which
+  is 13,344 cycles after the first beat of an estimate that finds the
+  builder idle. A source that sends one word every 22 cycles therefore holds
+  up to ``13,344 / 22`` = 607 words ahead of decoding, rounded up (section
+  "Stall chain");
+- while the buffer is read, the block is sure to hold 1,021 data slots
+  ahead of decoding, not 1,024 (section "Packet buffer").
+
+A packet can thus run ``1,021 - 607`` = 414 words ahead of one word every 22
+cycles, and the bound of 410 keeps four words (88 cycles) in hand, also for a
+second packet end with a pad ahead of decoding. With ``LANES`` = 8 the bit
+period is 32 cycles, 32 takes the place of 22 in the rules, a steady source
+holds ``13,344 / 32`` = 417 words, and the burst bound is 600 words, four
+below ``1,021 - 417`` = 604. The table gives the fastest regular spacing for
+some packet lengths, in whole cycles a word, with the rest of the period as a
+pause after the packet:
 
 ============== ============== ================ ==================================
 packet (bits)  cycles a word  pause (cycles)   first words of two packets apart

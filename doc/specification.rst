@@ -434,8 +434,20 @@ after it. A marker that finds no free word is kept pending (up to 15) and
 written, in order, as soon as a word frees. The SRAMs therefore hold at most
 1,022 data slots. The decoder takes slots ahead into a two-slot input queue,
 also while it waits for a table, so the block holds at most 1,024 data slots
-ahead of decoding, and the 1,025th word finds the buffer full. A read and a write of one SRAM in the same cycle cannot
-happen, because reads take priority and the write waits in its register.
+ahead of decoding, and the 1,025th word finds the buffer full.
+
+While the buffer is read, the block is sure to hold 1,021 data slots ahead
+of decoding, three fewer. A word counts until its last slot is taken, so a
+word whose first slot is taken leaves one slot unused. In the cycle after the
+decoder takes a slot its queue holds one slot, until it refills. The last
+word of a packet of odd length holds a pad: one slot for each such packet end
+ahead of decoding, and the figure counts one. The write register's open
+word costs nothing, because the word that completes it always finds room.
+While add-compare-select is stopped nothing is read, the reader's word and
+the queue fill, and only pads leave slots unused.
+
+A read and a write of one SRAM in the same cycle cannot happen, because reads
+take priority and the write waits in its register.
 
 Packet sequencing
 -----------------
@@ -498,7 +510,24 @@ The full-rate figure is ``(1,024 - 607) x 22``. With ``LANES`` = 8, ``B`` is
 A source that runs ``E`` words ahead of its steady spacing, within the burst
 bound of "Interface of mlsd", section "Samples", holds ``E`` more words, and
 its budget is ``(1,024 - B - E) x T``. At the full rate the largest burst
-leaves none.
+leaves ``(1,024 - 607 - 410) x 22`` = 154 cycles.
+
+The budgets count all 1,024 slots, although the block is sure to hold only
+1,021 while the buffer is read (section "Packet buffer"), because a stall
+leaves the room. Add-compare-select takes a slot a bit until it stops, and
+it stops only when a call finds the traceback's job slot taken by a block
+that lacks room in the reversal buffer, or when a survivor word is still
+needed (rule 3). With ``dec_ready`` high, a block leaves the reversal buffer
+within a few cycles, so when ``dec_ready`` falls the buffer holds at most one
+block and has room for a regular block of 64 bits. The shortest run after
+the fall is therefore the one in which the fall catches a packet's last
+regular block in the buffer, up to 7 bits after that block's call (the time
+of a traceback), so that the packet's flush lacks room and holds the job
+slot. The next call then stops add-compare-select, and with packets of 128
+bits or more it comes at the next packet's bit 127, at least 129 bits after
+the regular block's call. Add-compare-select therefore runs on for at least
+120 bits after ``dec_ready`` falls, and takes that many slots that the
+budget does not count.
 
 Throughput
 ----------
