@@ -233,7 +233,9 @@ short:
 - The decoder sends one bit per 22 cycles at full rate (38.2 Mbit/s at
   840 MHz), eight bits to a beat. At the full input rate it absorbs
   ``dec_ready`` stalls of 9,174 cycles in all without loss, until the source
-  leaves a gap that drains their backlog.
+  leaves a gap that drains their backlog. With packets shorter than 128 bits
+  the budget also counts the pad that ends each packet of odd length (the
+  specification, section "Stall chain").
 - No more than 410 words of a packet may run ahead of one word every 22
   cycles, and each estimate must be offered no later than its packet's first
   word.

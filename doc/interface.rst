@@ -121,8 +121,10 @@ with ``dec_last`` as usual. Besides the one word kept free for a marker, up to
 15 empty-packet markers can wait for space in a full buffer. A further empty
 packet is counted but lost from the packet order, so later packets pair with
 the wrong estimates until the next core reset. Within the rules above this
-needs ``dec_ready`` held low far beyond the hold-off budget of the
-specification. An empty packet takes the next estimate in order, which is
+needs ``dec_ready`` held low at least 15 table periods (200,160 cycles,
+238 us) beyond the hold-off budget of the specification: no word is refused
+within the budget, at least 16 packets must then find the buffer full, and
+their first words come at least 13,344 cycles apart. An empty packet takes the next estimate in order, which is
 then discarded. It gives no decision beat, and it sets ``STATUS.drained``
 only when its estimate is bad.
 

@@ -485,10 +485,11 @@ way:
 The hold-off is a budget, and it counts only the packet buffer and the
 decoder's input queue. With ``B`` data slots held ahead of decoding when the
 first stall begins and a word every ``T`` cycles, the stalls together may last
-``(1,024 - B) x T`` cycles. A stall adds the words that arrive during it to
-the backlog. The decoder wins them back only at the rate by which the source
-is slower than both the decoder and the table period, which is not at all at
-the full rate or in back-to-back traffic that the tables limit. The budget
+``(1,024 - B) x T`` cycles with packets of 128 bits or more. A stall adds
+the words that arrive during it to the backlog. The decoder wins them back
+only at the rate by which the source is slower than both the decoder and the
+table period, which is not at all at the full rate or in back-to-back traffic
+that the tables limit. The budget
 therefore holds until the source leaves a gap that drains the backlog. A
 stall that stops add-compare-select before a packet's last bit also delays
 every later table by up to its length.
@@ -512,9 +513,11 @@ bound of "Interface of mlsd", section "Samples", holds ``E`` more words, and
 its budget is ``(1,024 - B - E) x T``. At the full rate the largest burst
 leaves ``(1,024 - 607 - 410) x 22`` = 154 cycles.
 
-The budgets count all 1,024 slots, although the block is sure to hold only
-1,021 while the buffer is read (section "Packet buffer"), because a stall
-leaves the room. Add-compare-select takes a slot a bit until it stops, and
+With packets of 128 bits or more the budgets count all 1,024 slots and one
+slot a word, although the block is sure to hold only 1,021 while the buffer
+is read (section "Packet buffer") and the last word of a packet of odd length
+holds a pad, because add-compare-select runs on after ``dec_ready`` falls and
+takes more slots than these cost. It takes a slot a bit until it stops, and
 it stops only when a call finds the traceback's job slot taken by a block
 that lacks room in the reversal buffer, or when a survivor word is still
 needed (rule 3). With ``dec_ready`` high, a block leaves the reversal buffer
@@ -526,8 +529,49 @@ of a traceback), so that the packet's flush lacks room and holds the job
 slot. The next call then stops add-compare-select, and with packets of 128
 bits or more it comes at the next packet's bit 127, at least 129 bits after
 the regular block's call. Add-compare-select therefore runs on for at least
-120 bits after ``dec_ready`` falls, and takes that many slots that the
-budget does not count.
+120 bits after ``dec_ready`` falls and takes that many slots that the budget
+does not count. That is more than the three slots of section "Packet
+buffer" and the pads together: 1,024 data slots of such packets hold at most
+eight packet ends, and so at most eight pads.
+
+With packets shorter than 128 bits the run-on can be short, since the call
+that stops add-compare-select can come a few bits after the fall, and the
+pads weigh more: a packet of odd length ``L`` takes ``L + 1`` slots, and with
+1-bit packets half of the slots hold pads. When such packets are held or
+arrive during the stalls, the budget therefore counts every slot and credits
+no run-on. The stalls together may last while the ``B`` data slots held
+ahead of decoding, the pads among them and the words that arrive, a slot
+each and one more at each end of a packet of odd length, stay within 1,024
+slots. The words that arrive include those of the first 100 cycles after
+``dec_ready`` rises, while decoding restarts: up to 16 beats leave the
+reversal buffer before the job that waits for room starts, and two bits
+(44 cycles, 64 with ``LANES`` = 8) then free a word. A steady source of
+packets shorter than 128 bits sends a word at most every 106 cycles
+(``13,344 / 127`` rounded up), so for it the restart adds one word.
+
+A steady source of odd length ``L`` holds one pad among its ``B`` data
+slots, since ``B`` is at most ``L``, and ``n`` words that arrive end at most
+``ceil(n / L)`` packets, so ``n + ceil(n / L)`` may not exceed
+``1,023 - B``. With ``n = m + 1`` for a stall of ``m`` words and the restart,
+``m = floor((1,023 - B) x L / (L + 1)) - 1`` and the budget is ``m x T``
+cycles, about ``L / (L + 1)`` of ``(1,024 - B) x T``. A steady source of even
+length holds no pads, and its budget is ``(1,023 - B) x T``. The table gives
+the budget of steady sources at the shortest spacing of the input rule,
+``T = 13,344 / L`` rounded up, with ``B = 13,344 / T`` rounded up as above:
+
+============== ======== ======= ======= ==================================
+packet         ``T``    ``B``   ``m``   hold-off budget
+============== ======== ======= ======= ==================================
+1 bit          13,344   1       510     6,805,440 cycles (8.10 ms)
+3 bits         4,448    3       764     3,398,272 cycles (4.05 ms)
+5 bits         2,669    5       847     2,260,643 cycles (2.69 ms)
+9 bits         1,483    9       911     1,351,013 cycles (1.61 ms)
+63 bits        212      63      944     200,128 cycles (238 us)
+127 bits       106      126     888     94,128 cycles (112 us)
+============== ======== ======= ======= ==================================
+
+``T`` and ``B`` here come from the table period, so the figures are the same
+with ``LANES`` = 8.
 
 Throughput
 ----------
